@@ -575,7 +575,8 @@ module fmp_lookup
   assign wait_ready = wait_count != '0 && free_list_valid;
   assign wait_pop   = issue_start && !start_pending;
   assign wait_push  = queued_valid && wait_count != (WAIT_BITS + 1)'(WAIT_DEPTH)
-                      && (last_start || (last_write && last_new_state == STATE_QUEUED && last_old_state != STATE_QUEUED));
+                      && (last_start
+                          || (last_write && last_new_state == STATE_QUEUED && last_old_state != STATE_QUEUED));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -939,7 +940,8 @@ module fmp_lookup
       buffer_valid <= '0;
     end else begin
       for (int i = 0; i < BUFFER_DEPTH; i++) begin
-        if ((state_drain[0] && drain_index[0] == BUFFER_BITS'(i)) || (state_drain[1] && drain_index[1] == BUFFER_BITS'(i))) begin
+        if ((state_drain[0] && drain_index[0] == BUFFER_BITS'(i))
+            || (state_drain[1] && drain_index[1] == BUFFER_BITS'(i))) begin
           buffer_valid[i] <= 1'b0;
         end
         if (buffer_load[0][i] || buffer_load[1][i]) begin

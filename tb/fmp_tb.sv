@@ -1211,6 +1211,8 @@ module fmp_tb;
     longint expected;
     int waited;
     int cells;
+
+    // Count the entries to free; each must have sent its last drained
     expected = model.counters[COUNTER_AGED_DRAINED];
     foreach (model.entries[i]) begin
       if (model.entries[i].phase == PHASE_INSTALLED) begin
@@ -1220,6 +1222,8 @@ module fmp_tb;
         bench_error($sformatf("key %0d still parked before the table is emptied", model.entries[i].index));
       end
     end
+
+    // Wait for AGED_DRAINED with the hold-off at zero, one or two ticks
     apb_write(REG_DRAINED_HOLDOFF, 32'd0);
     waited = 0;
     aged = 0;
@@ -1231,6 +1235,8 @@ module fmp_tb;
     if (aged != 32'(expected)) begin
       bench_error($sformatf("AGED_DRAINED reads %0d after %0d cycles, expected %0d", aged, waited, expected));
     end
+
+    // Free them in the model too
     foreach (model.entries[i]) begin
       if (model.entries[i].phase == PHASE_INSTALLED) begin
         model.age_out(model.entries[i].key);
@@ -1541,7 +1547,8 @@ module fmp_tb;
     end_checks();
   endtask
 
-  // Installs during back-to-back misses on keys that share their sets, and a full table
+  // Installs during back-to-back misses on keys that share their sets, a full table, and the table
+  // refilled after aging with keys at and next to those sets
   task automatic test_one_way();
     flow_rule colliding[$];
     flow_rule complemented[$];
@@ -1688,7 +1695,7 @@ module fmp_tb;
       send(make_packet(neighbours[i], 64));
     end
 
-    // Only the CAM is left for the complemented keys; one more is a table-full drop
+    // Give the complemented keys the CAM, which is all that is left, and drop one more as table full
     note($sformatf("%0d complemented keys into the CAM, then one more", CAM_ENTRIES));
     for (int i = 0; i < CAM_ENTRIES; i++) begin
       wait_upcall_room(4);
@@ -1720,7 +1727,8 @@ module fmp_tb;
     end_checks();
   endtask
 
-  // Appends in every cycle around a round end, with flagged packets in flight when drained goes
+  // Appends in every cycle around a round end, with flagged packets in flight when drained goes, and
+  // appends that race the reads of a list's tail cell
   task automatic test_round_end();
     flow_rule keys[$];
     flow_rule rule;
@@ -1750,8 +1758,10 @@ module fmp_tb;
     end
     note($sformatf("%0d drained messages came with a count that the neighbor had passed", drained_ignored_total));
     end_checks();
+
+    // Race appends against the reads of the tail cell on one to four lists
     for (int keys = 1; keys <= 4; keys++) begin
-      catch_up_appends(keys, keys % 2 == 0 ? 800 : 500);
+      catch_up_appends(keys, keys == 4 ? 1200 : keys == 2 ? 800 : 500);
     end
     end_checks();
   endtask
@@ -1767,6 +1777,8 @@ module fmp_tb;
     int pick;
     int length;
     note($sformatf("%0d packets appended to %0d replaying keys around their round ends", packets, key_count));
+
+    // Park one packet per key and install it, holding the key's next numbered packet
     for (int k = 0; k < key_count; k++) begin
       rule = directed_rule();
       keys.push_back(rule);
@@ -1776,19 +1788,30 @@ module fmp_tb;
       held.push_back(make_packet(rule, 64));
     end
     for (int i = 0; i < packets; i++) begin
+      // Send a key's held packet and number its next one, of one cell or several
       pick = $urandom_range(key_count - 1);
       length = chance(40) ? $urandom_range(64, 1) : $urandom_range(320, 65);
       send(held[pick]);
       held[pick] = make_packet(keys[pick], length);
       wait_miss_idle(2000);
+
+      // Vary the replay port's ready from one packet to the next
       case ($urandom_range(3))
         0: replay_ready_percent = 40;
         1: replay_ready_percent = 80;
         default: replay_ready_percent = 100;
       endcase
+
+      // Hold drained messages at times, so that lists wait in their drain and rounds move to higher lists
+      if (key_count > 2) begin
+        drained_ready_percent = (i / 8) % 2 == 1 ? 0 : 100;
+      end
       wait_cycles($urandom_range(key_count == 1 ? 14 : 6));
     end
+
+    // Release the held packets, whose counts activate the rules
     replay_ready_percent = 100;
+    drained_ready_percent = 100;
     foreach (held[k]) begin
       send(held[k]);
     end
@@ -2277,12 +2300,14 @@ module fmp_tb;
   task automatic write_limit(input logic [11:0] address, input logic [31:0] written, input logic [31:0] stored,
                              input string what);
     apb_write(address, written);
-    apb_expect(address, 32'hFFFF_FFFF, stored, $sformatf("%s written with %0d", what, written));
+    apb_expect(address, 32'hFFFF_FFFF, stored, $sformatf("%s written with %h", what, written));
   endtask
 
   // Every register clamp and field width, then the reset values again
   task automatic register_limits();
     note("register clamps");
+
+    // Clamp both age limits at 62 and drop the bits above them
     write_limit(REG_DRAINED_HOLDOFF, 32'd63, 32'd62, "DRAINED_HOLDOFF");
     write_limit(REG_DRAINED_HOLDOFF, 32'd62, 32'd62, "DRAINED_HOLDOFF");
     write_limit(REG_DRAINED_HOLDOFF, 32'd0, 32'd0, "DRAINED_HOLDOFF");
@@ -2292,6 +2317,8 @@ module fmp_tb;
     write_limit(REG_PARKED_LIMIT, 32'd61, 32'd61, "PARKED_LIMIT");
     write_limit(REG_PARKED_LIMIT, 32'hFFFF_FFEA, 32'd42, "PARKED_LIMIT");
     write_limit(REG_PARKED_LIMIT, 32'hFFFF_FFFF, 32'd62, "PARKED_LIMIT");
+
+    // Raise MAX_BYTES to 64 and AGE_TICK to 4096 from below
     write_limit(REG_MAX_BYTES, 32'd63, 32'd64, "MAX_BYTES");
     write_limit(REG_MAX_BYTES, 32'd0, 32'd64, "MAX_BYTES");
     write_limit(REG_MAX_BYTES, 32'd64, 32'd64, "MAX_BYTES");
@@ -2301,11 +2328,15 @@ module fmp_tb;
     write_limit(REG_AGE_TICK, 32'd0, 32'd4096, "AGE_TICK");
     write_limit(REG_AGE_TICK, 32'd4097, 32'd4097, "AGE_TICK");
     write_limit(REG_AGE_TICK, 32'hFFFF_FFFF, 32'hFF_FFFF, "AGE_TICK");
+
+    // Keep one bit of CONTROL and ignore writes to read-only registers
     write_limit(REG_CONTROL, 32'hFFFF_FFFE, 32'd0, "CONTROL");
     write_limit(REG_CONTROL, 32'hFFFF_FFFF, 32'd1, "CONTROL");
     write_limit(REG_ID, 32'h0, ID_VALUE, "ID");
     write_limit(REG_FREE_CELLS, 32'h0, 32'(CELLS), "FREE_CELLS");
     write_limit(REG_STATUS, 32'hFFFF_FFFE, 32'd2, "STATUS");
+
+    // Restore the reset values
     apb_write(REG_DRAINED_HOLDOFF, 32'd8);
     apb_write(REG_PARKED_LIMIT, 32'd40);
     apb_write(REG_MAX_BYTES, 32'd2048);
@@ -2322,8 +2353,9 @@ module fmp_tb;
     apb_presetn = 1'b1;
   endtask
 
-  // A counter cleared by the last access before an APB reset keeps counting through the reset. Two
-  // passes put the clear at an odd and at an even access after an APB reset.
+  // A counter cleared by the last access before an APB reset keeps counting through the reset, so
+  // the core must not take the request left by the reset as a second access. Two passes put the
+  // clear at an odd and at an even access after an APB reset.
   task automatic counter_across_apb_reset();
     flow_rule rule;
     bench_packet packet;
@@ -2332,6 +2364,7 @@ module fmp_tb;
     note("counter cleared just before an APB reset");
     apb_reset_pulse();
     for (int pass = 0; pass < 2; pass++) begin
+      // Clear DROP_TOO_LONG, then count malformed packets in it
       apb_access(1'b1, REG_COUNTERS + 12'(4 * COUNTER_DROP_TOO_LONG), 32'h0, data, error, pass == 0);
       if (error) begin
         bench_error("counter clear answered with pslverr");
@@ -2345,6 +2378,8 @@ module fmp_tb;
       end
       wait_miss_idle(1000);
       wait_cycles(40);
+
+      // Reset the APB side and read the counter in the first access after it
       apb_reset_pulse();
       apb_access(1'b0, REG_COUNTERS + 12'(4 * COUNTER_DROP_TOO_LONG), 32'h0, data, error, 1'b1);
       if (error || data != 32'(model.counters[COUNTER_DROP_TOO_LONG])) begin
@@ -2354,7 +2389,8 @@ module fmp_tb;
     end
   endtask
 
-  // APB reset alone in mid-traffic and mid-access, then an access in its first cycle
+  // APB reset alone in mid-traffic and mid-access, then an access in its first cycle, the register
+  // clamps, and a counter cleared just before an APB reset
   task automatic test_apb_reset();
     logic [31:0] data;
     bit error;
