@@ -1,0 +1,201 @@
+# Clock tree report
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+read_db $::env(FLOW_DATABASE)
+set block [ord::get_db_block]
+set failures 0
+set warnings 0
+
+# Report one target
+proc judge {level text} {
+  global failures warnings
+  switch $level {
+    pass { puts "clock_report: pass  $text" }
+    warn { puts "clock_report: warn  $text"; incr warnings }
+    default { puts "clock_report: FAIL  $text"; incr failures }
+  }
+}
+
+# Propagate the clocks once a tree drives them. Without a tree, the clock port's own net reaches
+# every register, and the clocks stay ideal with no insertion delay.
+set widest 0
+foreach port {clk apb_pclk} {
+  set net [[$block findBTerm $port] getNet]
+  set widest [expr {max($widest, [$net getITermCount])}]
+}
+set tree [expr {$widest <= 64}]
+if {$tree} {
+  set ::clock_tree_built 1
+  puts "clock_report: clock tree found, clocks propagated"
+} else {
+  judge fail "no clock tree: a clock port's net has $widest pins, so the clocks stay ideal with insertion 0"
+}
+read_timing $::env(FLOW_SDC)
+
+# Read extracted parasitics where given, for both corners since the kit has one set of rules, and
+# estimate them from placement otherwise
+if {[info exists ::env(FLOW_SPEF)]} {
+  read_spef -corner slow $::env(FLOW_SPEF)
+  read_spef -corner fast $::env(FLOW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Sort the clock pins: macros, clock gates and registers
+set macro_pins {}
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $cell]} {
+    lappend macro_pins $pin
+  } elseif {![string match ICG* $cell]} {
+    lappend register_pins $pin
+  }
+}
+puts "clock_report: [llength $register_pins] register clock pins, [llength $macro_pins] macro clock pins"
+if {[llength $macro_pins] != 17} {
+  judge fail "[llength $macro_pins] macro clock pins, 17 expected"
+}
+
+# Find the port registers: those that capture from an input port or launch to an output port
+# through combinational logic alone. Clock ports are left out, and ports held by case analysis
+# reach nothing.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+set port_cells [dict create]
+foreach cell [get_fanout -from $inputs -endpoints_only -flat -only_cells -trace_arcs enabled] {
+  dict set port_cells [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells -trace_arcs enabled] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
+# Latency of a clock pin's rising edge at each clock and corner, midway between its early and
+# late arrival, as port budgets count it; 0 for an ideal clock
+proc latencies {pin} {
+  global tree
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> corner clock kind]} {
+        continue
+      }
+      set time [expr {$kind eq "prop" ? [$path arrival] * 1e12 : 0.0}]
+      set key [list $clock $corner $side]
+      dict set found $key [expr {[dict exists $found $key] ? ($side eq "min" ? min($time, [dict get $found $key]) : max($time, [dict get $found $key])) : $time}]
+    }
+    $paths finish
+  }
+  set result {}
+  dict for {key time} $found {
+    lassign $key clock corner side
+    if {$side eq "min" && [dict exists $found [list $clock $corner max]]} {
+      dict set result $clock $corner [expr {($time + [dict get $found [list $clock $corner max]]) / 2.0}]
+    }
+  }
+  return $result
+}
+
+# Collect the latencies by clock, corner and group
+sta::worst_slack_cmd max
+set arrivals [dict create]
+foreach pin $register_pins {
+  set name [get_full_name $pin]
+  set group [expr {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]] ? "port" : "inner"}]
+  dict for {clock corners} [latencies $pin] {
+    dict for {corner time} $corners {
+      dict lappend arrivals [list $clock $corner all] [list $name $time]
+      dict lappend arrivals [list $clock $corner $group] [list $name $time]
+    }
+  }
+}
+set macro_arrivals [dict create]
+foreach pin $macro_pins {
+  dict set macro_arrivals [get_full_name $pin] [latencies $pin]
+  dict for {clock corners} [latencies $pin] {
+    dict for {corner time} $corners {
+      dict lappend arrivals [list $clock $corner macro] [list [get_full_name $pin] $time]
+    }
+  }
+}
+
+# Summarize one group of pins
+proc spread {entries} {
+  set times [lmap entry $entries {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+}
+
+# Report insertion, port register skew and macro lead for each clock and corner. Port registers
+# should sit within 30 ps of the mean register arrival, and sign-off allows 45 ps (5% of the
+# core period). Macro clock pins lead the registers by 40 to 60 ps at the slow corner.
+foreach clock {core_clk apb_clk} {
+  foreach corner {slow fast} {
+    if {![dict exists $arrivals [list $clock $corner all]]} {
+      judge fail "$clock $corner: no register reached"
+      continue
+    }
+    lassign [spread [dict get $arrivals [list $clock $corner all]]] low mean high
+    puts [format "clock_report: %-8s %-4s %5d registers,      insertion %6.1f min %6.1f mean %6.1f max ps" \
+      $clock $corner [llength [dict get $arrivals [list $clock $corner all]]] $low $mean $high]
+
+    # Compare the mean with the one that the SDC's port budgets count from
+    if {$tree} {
+      set reference [mean_clock_arrival $clock $corner]
+      judge [expr {abs($reference - $mean) <= 0.5 ? "pass" : "fail"}] \
+        [format "%s %s: mean register arrival %.1f ps, the SDC's %.1f ps" $clock $corner $mean $reference]
+    }
+
+    # Port registers against the mean
+    if {[dict exists $arrivals [list $clock $corner port]]} {
+      set ports [dict get $arrivals [list $clock $corner port]]
+      lassign [spread $ports] port_low port_mean port_high
+      puts [format "clock_report: %-8s %-4s %5d port registers, insertion %6.1f min %6.1f mean %6.1f max ps" \
+        $clock $corner [llength $ports] $port_low $port_mean $port_high]
+      set worst [lindex [lsort -real -decreasing -index 1 [lmap entry $ports {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0]
+      lassign $worst worst_pin skew
+      set level [expr {$skew <= 30.0 ? "pass" : ($skew <= 45.0 ? "warn" : "fail")}]
+      judge $level [format "%s %s: port registers within %.1f ps of the mean (target 30, limit 45), worst %s" \
+        $clock $corner $skew $worst_pin]
+    } else {
+      judge fail "$clock $corner: no port register found"
+    }
+
+    # Macro clock pins ahead of the mean, all on the core clock
+    if {$clock ne "core_clk"} {
+      continue
+    }
+    if {[dict exists $arrivals [list $clock $corner macro]]} {
+      lassign [spread [dict get $arrivals [list $clock $corner macro]]] macro_low macro_mean macro_high
+      puts [format "clock_report: %-8s %-4s %5d macros,         insertion %6.1f min %6.1f mean %6.1f max ps" \
+        $clock $corner [llength [dict get $arrivals [list $clock $corner macro]]] $macro_low $macro_mean $macro_high]
+    }
+    foreach pin [lsort [dict keys $macro_arrivals]] {
+      if {![dict exists $macro_arrivals $pin $clock $corner]} {
+        judge fail "$clock $corner: $pin has no clock"
+        continue
+      }
+      set lead [expr {$mean - [dict get $macro_arrivals $pin $clock $corner]}]
+      set text [format "%s %s: %s leads the mean by %.1f ps" $clock $corner $pin $lead]
+      if {$corner eq "slow"} {
+        judge [expr {$lead >= 40.0 && $lead <= 60.0 ? "pass" : "fail"}] "$text (40 to 60)"
+      } else {
+        puts "clock_report: $text"
+      }
+    }
+  }
+}
+
+# Verdict
+set database [file tail $::env(FLOW_DATABASE)]
+if {$warnings} {
+  puts "clock_report: $warnings port skews above the 30 ps target, within the 45 ps limit"
+}
+if {$failures} {
+  puts "clock_report: $failures targets missed in $database"
+  exit 1
+}
+puts "clock_report: all targets met in $database"
