@@ -1,4 +1,4 @@
-include = "signoff/fmp.limits.toml"
+include = ["signoff/fmp.limits.toml", "signoff/fmp.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -39,3 +39,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after global placement"
+
+# APB registers are word-aligned and at most 24 bits wide
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "accesses are whole words, and no register has more than 24 writable bits"
+
+# Clock-domain crossings of the APB handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "core reset, synchronized in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_regs.u_apb_reset.stages"]
+modes = ["func"]
+reason = "APB reset, synchronized in the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle", "u_regs.u_apb_reset.stages[1]"]
+reason = "toggle handshake of each APB access, and the synchronized APB reset as a level that the core reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_address", "u_regs.request_write", "u_regs.request_data"]
+reason = "held stable from the request toggle until the acknowledge returns; the core reads them only when the synchronized request toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "written one core cycle before the acknowledge toggles and held until the next request; the APB side loads them only when the synchronized acknowledge matches the request"
