@@ -7,7 +7,10 @@ THREADS  ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: test bench fourstate model signoff early clean
+.DEFAULT_GOAL := test
+include flow/flow.mk
+
+.PHONY: test bench fourstate model signoff bumps early clean
 
 # Run the checks that every landing runs
 test: bench fourstate ci-flow early check-floorplan flow-check-fault
@@ -28,11 +31,14 @@ model:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-# Rebuild everything and run the whole sign-off
-signoff: route
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+# Rebuild everything from the sources to GDS, then run the whole sign-off
+signoff: flow-final
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full -j $(THREADS)
+
+# Write the bump feed points of the drop analysis from the power grid
+bumps: $(FLOW_BUILD)/base/2_5_grid.odb
+	$(call flow_run,bumps,scripts/bump_sources.tcl,FLOW_DATABASE=$< FLOW_BUMPS=$(CURDIR)/signoff/fmp.bumps.toml)
 
 clean:
 	rm -rf build/*
 
--include flow/flow.mk

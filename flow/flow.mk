@@ -1,9 +1,9 @@
 # Flow targets for fmp
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS = 6
+FLOW_THREADS ?= 6
 FLOW_OUTLINE ?= base
-FLOW_BUILD = $(CURDIR)/build/flow
+FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_SYNTH = $(FLOW_BUILD)/synth
 FLOW_STAGE = $(FLOW_BUILD)/$(FLOW_OUTLINE)
 PLACED_ODB = $(FLOW_BUILD)/base/3_4_placed.odb
@@ -32,7 +32,7 @@ define flow_run
 	@bash -o pipefail -c '$(FLOW_ENV) $(3) $(OPENROAD) $(2) 2>&1 | tee $(FLOW_STAGE)/logs/$(1).log'
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-repair flow-report flow-check check-floorplan flow-check-fault ci-flow
+.PHONY: flow-synth flow-floorplan flow-place flow-repair flow-cts flow-route flow-final flow-report flow-check check-floorplan flow-check-fault ci-flow
 
 # Synthesis
 flow-synth: $(FLOW_SYNTH)/1_synth.odb $(FLOW_BUILD)/libraries.tcl
@@ -83,6 +83,39 @@ $(FLOW_STAGE)/3_5_repaired.odb: $(FLOW_STAGE)/3_4_placed.odb flow/repair.tcl
 
 flow-place: $(FLOW_STAGE)/3_4_placed.odb
 
+# Clock tree stages
+$(FLOW_STAGE)/4_1_cts.odb: $(FLOW_STAGE)/3_5_repaired.odb flow/cts.tcl
+	$(call flow_run,4_1_cts,flow/cts.tcl)
+
+$(FLOW_STAGE)/4_2_hookup.odb: $(FLOW_STAGE)/4_1_cts.odb flow/clock_hookup.tcl
+	$(call flow_run,4_2_hookup,flow/clock_hookup.tcl)
+
+$(FLOW_STAGE)/4_3_repaired.odb: $(FLOW_STAGE)/4_2_hookup.odb flow/cts_repair.tcl
+	$(call flow_run,4_3_repaired,flow/cts_repair.tcl)
+
+flow-cts: $(FLOW_STAGE)/4_3_repaired.odb
+
+# Routing stages
+$(FLOW_STAGE)/5_1_global.odb: $(FLOW_STAGE)/4_3_repaired.odb flow/route_global.tcl
+	@mkdir -p $(FLOW_STAGE)/reports
+	$(call flow_run,5_1_global,flow/route_global.tcl)
+
+$(FLOW_STAGE)/5_2_routed.odb: $(FLOW_STAGE)/5_1_global.odb flow/route_detail.tcl
+	@mkdir -p $(FLOW_STAGE)/reports
+	$(call flow_run,5_2_routed,flow/route_detail.tcl)
+
+flow-route: $(FLOW_STAGE)/5_2_routed.odb
+
+# Fill, the final database and its views, then the GDS merged by the flow's KLayout script
+$(FLOW_STAGE)/6_final.odb: $(FLOW_STAGE)/5_2_routed.odb flow/finish.tcl
+	$(call flow_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_2_routed)
+
+$(FLOW_STAGE)/6_final.gds: $(FLOW_STAGE)/6_final.odb
+	$(ORFS) RESULTS_DIR=$(FLOW_STAGE) OBJECTS_DIR=$(FLOW_STAGE)/objects LOG_DIR=$(FLOW_STAGE)/logs \
+	  REPORTS_DIR=$(FLOW_STAGE)/reports do-gds
+
+flow-final: $(FLOW_STAGE)/6_final.gds
+
 flow-repair: $(FLOW_STAGE)/3_5_repaired.odb
 
 # Reports of the synthesized and the placed design
@@ -111,3 +144,52 @@ flow-check-fault: $(FLOW_STAGE)/3_4_placed.odb
 
 # Synthesis and the stages through placement, with their checks
 ci-flow: flow-place flow-check
+
+# Targets outside sign-off
+TARGETS_BUILD = $(CURDIR)/build/targets
+TARGETS_DATABASE ?= $(FLOW_STAGE)/6_final.odb
+CLOCK_DATABASE ?= $(FLOW_STAGE)/4_3_repaired.odb
+
+.PHONY: scan-shift scan-shift-fault check-targets check-targets-fault clock-report clock-report-fault
+
+# Shift a pattern through every scan chain of the final netlist
+scan-shift: $(TARGETS_DATABASE)
+	$(FLOW_ENV) scripts/scan_shift/run.sh $< $(TARGETS_BUILD)/scan_shift
+
+# The shift simulation must fail on a netlist with one chain cut and two swapped
+scan-shift-fault: $(TARGETS_DATABASE)
+	@mkdir -p $(TARGETS_BUILD)
+	$(FLOW_ENV) FLOW_DATABASE=$< FLOW_FAULT_NETLIST=$(TARGETS_BUILD)/scan_faults.v $(OPENROAD) tests/faults/scan_shift_faults.tcl
+	@if $(FLOW_ENV) scripts/scan_shift/run.sh $(TARGETS_BUILD)/scan_faults.v $(TARGETS_BUILD)/scan_faults \
+	  > $(TARGETS_BUILD)/scan_faults.log 2>&1; then echo "scan_shift: passed a netlist with broken chains"; exit 1; fi
+	@grep "^shift: FAIL" $(TARGETS_BUILD)/scan_faults.log
+	@echo "scan_shift: rejects the broken chains"
+
+# Vt mix, outline, utilization and pin edges
+check-targets: $(TARGETS_DATABASE)
+	@mkdir -p $(TARGETS_BUILD)
+	@bash -o pipefail -c '$(FLOW_ENV) FLOW_DATABASE=$< $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(TARGETS_BUILD)/check_targets.log'
+
+# The target check must fail on a database with SLVT cells swapped in and an east pin moved south
+check-targets-fault: $(TARGETS_DATABASE)
+	@mkdir -p $(TARGETS_BUILD)
+	$(FLOW_ENV) FLOW_DATABASE=$< FLOW_FAULT_DATABASE=$(TARGETS_BUILD)/targets_faults.odb $(OPENROAD) tests/faults/targets_faults.tcl
+	@if $(FLOW_ENV) FLOW_DATABASE=$(TARGETS_BUILD)/targets_faults.odb $(OPENROAD) scripts/check_targets.tcl \
+	  > $(TARGETS_BUILD)/targets_faults.log 2>&1; then echo "check_targets: passed a faulty database"; exit 1; fi
+	@grep "FAIL" $(TARGETS_BUILD)/targets_faults.log
+	@grep -q "FAIL  SLVT share" $(TARGETS_BUILD)/targets_faults.log
+	@echo "check_targets: rejects the faulty database"
+
+# Insertion delay, port register skew and macro clock lead of the clock tree
+clock-report: $(CLOCK_DATABASE) $(FLOW_BUILD)/libraries.tcl
+	@mkdir -p $(TARGETS_BUILD)
+	@bash -o pipefail -c '$(FLOW_ENV) FLOW_DATABASE=$< $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(TARGETS_BUILD)/clock_report.log'
+
+# The clock report must fail on a database with a delay cell ahead of an APB port register
+clock-report-fault: $(CLOCK_DATABASE) $(FLOW_BUILD)/libraries.tcl
+	@mkdir -p $(TARGETS_BUILD)
+	$(FLOW_ENV) FLOW_DATABASE=$< FLOW_FAULT_DATABASE=$(TARGETS_BUILD)/clock_faults.odb $(OPENROAD) tests/faults/clock_faults.tcl
+	@if $(FLOW_ENV) FLOW_DATABASE=$(TARGETS_BUILD)/clock_faults.odb $(OPENROAD) scripts/clock_report.tcl \
+	  > $(TARGETS_BUILD)/clock_faults.log 2>&1; then echo "clock_report: passed a faulty database"; exit 1; fi
+	@grep "FAIL  apb_clk slow: port registers.*apb_prdata" $(TARGETS_BUILD)/clock_faults.log
+	@echo "clock_report: rejects the delayed port register"
