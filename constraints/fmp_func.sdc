@@ -108,8 +108,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside -max 2500 [get_ports apb_presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports apb_presetn]
 
-# The resets are asynchronous and enter through their own two-flop synchronizers. One period
-# of the synchronizer's clock bounds the path to its first stage, and hold has no meaning there.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_presetn]
+# The resets are asynchronous and enter through their own two-flop synchronizers, so hold has
+# no meaning there. Their input delays count from the mean register arrival, which the latency
+# option does not remove, so the bound on the path to the first stage is two periods of the
+# synchronizer's clock: the tree's latency and one period.
+set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

@@ -88,6 +88,13 @@ module fmp
   assign rst_upcall_n = test_mode ? rst_sync_n : unit_resets[4];
   assign rst_regs_n   = test_mode ? rst_sync_n : unit_resets[5];
 
+  // Clear the port handshake registers straight from the synchronizer, one cycle ahead of the unit
+  // copies, so that every ready and valid is low in the first cycle in which its unit sees reset.
+  // Each of these registers has its own logic cone, which keeps it apart from the unit reset trees.
+  logic rst_port_n;
+
+  assign rst_port_n = rst_sync_n;
+
   // Chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -129,6 +136,7 @@ module fmp
   logic [7:0]             bank_write_row;
   logic [255:0]           bank_write_data;
   logic [BANKS-1:0]       write_banks;
+  logic [BANKS-1:0]       next_write_banks;
   logic                   desc_write_valid;
   cell_t                  desc_write_cell;
   descriptor_t            desc_write_word;
@@ -176,6 +184,7 @@ module fmp
   logic                   free_cell_valid;
   cell_t                  free_cell;
   logic [BANKS-1:0]       reader_banks;
+  logic [DESC_BANKS-1:0]  desc_busy;
 
   // Lookup and upcall
   logic                   stage_free_valid;
@@ -215,6 +224,7 @@ module fmp
   fmp_miss_rx u_miss_rx (
     .clk              (clk),
     .rst_n            (rst_rx_n),
+    .port_rst_n       (rst_port_n),
     .init_done        (init_done),
     .test_mode        (test_mode),
     .max_bytes        (max_bytes),
@@ -256,6 +266,7 @@ module fmp
     .bank_write_row   (bank_write_row),
     .bank_write_data  (bank_write_data),
     .write_banks      (write_banks),
+    .next_write_banks (next_write_banks),
     .desc_write_valid (desc_write_valid),
     .desc_write_cell  (desc_write_cell),
     .desc_write_word  (desc_write_word)
@@ -294,6 +305,7 @@ module fmp
     .desc_read_valid   (desc_read_valid),
     .desc_read_cell    (desc_read_cell),
     .desc_read_grant   (desc_read_grant),
+    .desc_busy         (desc_busy),
     .desc_read_data    (desc_read_data),
     .park_desc_valid   (desc_write_valid),
     .park_desc_cell    (desc_write_cell),
@@ -374,6 +386,7 @@ module fmp
   fmp_replay u_replay (
     .clk                    (clk),
     .rst_n                  (rst_replay_n),
+    .port_rst_n             (rst_port_n),
     .init_done              (init_done),
     .test_mode              (test_mode),
     .install_valid          (install_valid),
@@ -410,6 +423,8 @@ module fmp
     .free_cell_valid        (free_cell_valid),
     .free_cell              (free_cell),
     .reader_banks           (reader_banks),
+    .park_banks             (next_write_banks),
+    .desc_busy              (desc_busy),
     .read_valid             (replay_read_valid),
     .read_bank              (replay_read_bank),
     .read_row               (replay_read_row),
@@ -435,6 +450,7 @@ module fmp
   fmp_upcall u_upcall (
     .clk              (clk),
     .rst_n            (rst_upcall_n),
+    .port_rst_n       (rst_port_n),
     .stage_free_valid (stage_free_valid),
     .stage_free_slot  (stage_free_slot),
     .job_valid        (upcall_job_valid),

@@ -16,6 +16,7 @@ module fmp_cell_alloc
   input  logic               desc_read_valid,
   input  cell_t              desc_read_cell,
   output logic               desc_read_grant,
+  output logic [DESC_BANKS-1:0] desc_busy,
   output descriptor_t        desc_read_data,
 
   input  logic               park_desc_valid,
@@ -754,6 +755,15 @@ module fmp_cell_alloc
       queues_short = queues_short
                    & ((queue_count[d] + 3'(park_desc_valid && park_desc_cell[CELL_BITS-1 -: 2] == 2'(d))
                        + 3'(append_desc_valid && append_desc_cell[CELL_BITS-1 -: 2] == 2'(d))) <= 3'd2);
+    end
+  end
+
+  // Warn the replay engine of banks whose queued writes will probably shut out its read in the next
+  // cycle, from registers only
+  always_comb begin
+    for (int d = 0; d < DESC_BANKS; d++) begin
+      desc_busy[d] = (queue_count[d] + 3'(park_desc_valid && park_desc_cell[CELL_BITS-1 -: 2] == 2'(d))
+                      + 3'(append_desc_valid && append_desc_cell[CELL_BITS-1 -: 2] == 2'(d))) >= 3'd2;
     end
   end
 

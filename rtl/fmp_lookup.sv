@@ -69,8 +69,8 @@ module fmp_lookup
 );
 
   localparam int CAM_INDEX_BITS = $clog2(CAM_DEPTH);
-  localparam int BUFFER_DEPTH   = 4;
-  localparam int BUFFER_BITS    = 2;
+  localparam int BUFFER_DEPTH   = 6;
+  localparam int BUFFER_BITS    = 3;
   localparam int CHAIN_DEPTH    = 4;
   localparam int CHAIN_BITS     = 2;
   localparam int CAM_SLOT       = 2;
@@ -123,6 +123,41 @@ module fmp_lookup
   entry_state_t              last_old_state;
   logic                      last_start;
 
+  // Op in the compare stage
+  logic                      compare_miss;
+  logic                      compare_install;
+  logic                      compare_close;
+  logic                      compare_start;
+  logic                      compare_scan;
+  logic                      compare_any;
+  lookup_request_t           compare_request;
+  logic [SET_BITS-1:0]       compare_set [2];
+  location_t                 compare_location;
+  logic [LIST_BITS-1:0]      compare_list;
+  logic                      compare_last_valid;
+  cell_t                     compare_last_cell;
+  logic [1:0]                compare_key_equal;
+  key_t                      compare_key_word;
+
+  // Compare results carried into the write stage
+  logic [1:0]                op_key_equal;
+  logic                      op_same_key;
+  logic                      op_cam_hit;
+  logic [CAM_INDEX_BITS-1:0] op_cam_index;
+  logic [63:0]               op_state_data [2];
+  key_t                      op_key_word;
+
+  // Write of the previous cycle, which the word read two cycles ago does not show
+  logic [1:0]                last_state_write;
+  logic [SET_BITS-1:0]       last_state_set  [2];
+  logic [63:0]               last_state_word [2];
+  logic [1:0]                last_state_hit;
+  logic [1:0]                last_create_way;
+  logic [SET_BITS-1:0]       last_create_set [2];
+  logic                      last_create_cam;
+  logic [CAM_INDEX_BITS-1:0] last_create_index;
+  logic                      same_as_last_cam;
+
   // Op in the write stage
   logic                      op_miss;
   logic                      op_install;
@@ -156,6 +191,7 @@ module fmp_lookup
   logic [SET_BITS-1:0]       pending_set;
   key_t                      pending_key;
   logic [1:0]                pending_hit;
+  logic [1:0]                pending_match;
   logic                      pending_drain;
   logic [1:0]                key_drain;
   logic [1:0]                key_write_request;
@@ -190,9 +226,12 @@ module fmp_lookup
   // Overflow CAM
   logic                      cam_hit;
   logic [CAM_INDEX_BITS-1:0] cam_hit_index;
-  entry_t                    cam_hit_entry;
+  logic                      cam_found;
+  logic [CAM_INDEX_BITS-1:0] cam_found_index;
+  logic [CAM_INDEX_BITS-1:0] cam_read_index;
   key_t                      cam_read_key;
   entry_t                    cam_read_entry;
+  logic                      cam_read_valid;
   logic                      cam_free_valid;
   logic [CAM_INDEX_BITS-1:0] cam_free_index;
   logic                      cam_write_enable;
@@ -214,8 +253,6 @@ module fmp_lookup
   logic                      has_cells;
   logic                      live;
   logic                      way_toggle;
-  entry_t                    key_candidate   [3];
-  entry_t                    place_candidate [3];
   entry_t                    candidate       [3];
   logic [1:0]                way_used;
   logic                      pending_equal;
@@ -319,27 +356,30 @@ module fmp_lookup
     end
   end
 
-  assign buffer_room  = buffer_count <= (BUFFER_BITS + 1)'(BUFFER_DEPTH - 2);
+  // Leave room for the write of every op in flight and of the op issued now
+  assign buffer_room  = buffer_count + (BUFFER_BITS + 1)'(compare_any) <= (BUFFER_BITS + 1)'(BUFFER_DEPTH - 2);
   assign buffer_empty = ~|buffer_valid;
-  assign chain_room   = chain_count + (CHAIN_BITS + 1)'(chain_stage_valid) <= (CHAIN_BITS + 1)'(CHAIN_DEPTH - 2);
+  assign chain_room   = chain_count + (CHAIN_BITS + 1)'(chain_stage_valid) + (CHAIN_BITS + 1)'(op_miss || op_scan)
+                        + (CHAIN_BITS + 1)'(compare_miss || compare_scan) <= (CHAIN_BITS + 1)'(CHAIN_DEPTH - 2);
   assign key_room     = !pending_valid;
 
   // Hold an op that may start a round for one cycle after another such op. The replay engine still
   // shows the list of a round start as free in the next cycle, so the second op would find no list
   // and leave its entry QUEUED until the scan comes by.
-  assign round_gap = op_install || op_start || (op_miss && op_request.flagged);
+  assign round_gap = compare_install || compare_start || (compare_miss && compare_request.flagged);
 
   // Issue one op: install, miss, close, queued start, then scan. An install goes ahead of a miss
   // because it reaches the lookup in fewer cycles after its port than a miss does, so a flagged
-  // packet that follows an install on the ports is looked up after it.
-  assign issue_allowed = rst_n && !init_active && buffer_room;
+  // packet that follows an install on the ports is looked up after it. A third miss in a row waits
+  // one cycle, because the allocator's append room counts only two appends on their way.
+  assign issue_allowed = !init_active && buffer_room;
   assign issue_install = issue_allowed && key_room && install_valid && !round_gap;
   assign issue_miss    = issue_allowed && key_room && request_valid && append_space && chain_room && !install_valid
-                         && !(round_gap && request.flagged);
+                         && !(round_gap && request.flagged) && !(compare_miss && op_miss);
   assign issue_close   = issue_allowed && close_valid && !issue_miss && !issue_install;
   assign issue_start   = issue_allowed && key_room && (start_pending || wait_ready) && !round_gap && !issue_miss
                          && !issue_install && !issue_close;
-  assign issue_scan    = issue_allowed && chain_room && buffer_empty && !start_pending && !op_scan
+  assign issue_scan    = issue_allowed && chain_room && buffer_empty && !start_pending && !compare_scan && !op_scan
                          && !issue_miss && !issue_install && !issue_close && !issue_start;
   assign issue_any     = issue_miss || issue_install || issue_close || issue_start || issue_scan;
 
@@ -388,6 +428,37 @@ module fmp_lookup
     end
   end
 
+  // Register the op for the compare stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_miss    <= 1'b0;
+      compare_install <= 1'b0;
+      compare_close   <= 1'b0;
+      compare_start   <= 1'b0;
+      compare_scan    <= 1'b0;
+    end else begin
+      compare_miss    <= issue_miss;
+      compare_install <= issue_install;
+      compare_close   <= issue_close;
+      compare_start   <= issue_start;
+      compare_scan    <= issue_scan;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_any) begin
+      compare_request    <= issue_request;
+      compare_set[0]     <= issue_set[0];
+      compare_set[1]     <= issue_set[1];
+      compare_location   <= issue_location;
+      compare_list       <= close_list;
+      compare_last_valid <= close_last_valid;
+      compare_last_cell  <= close_last_cell;
+    end
+  end
+
+  assign compare_any = compare_miss || compare_install || compare_close || compare_start || compare_scan;
+
   // Register the op for the write stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -397,24 +468,35 @@ module fmp_lookup
       op_start   <= 1'b0;
       op_scan    <= 1'b0;
     end else begin
-      op_miss    <= issue_miss;
-      op_install <= issue_install;
-      op_close   <= issue_close;
-      op_start   <= issue_start;
-      op_scan    <= issue_scan;
+      op_miss    <= compare_miss;
+      op_install <= compare_install;
+      op_close   <= compare_close;
+      op_start   <= compare_start;
+      op_scan    <= compare_scan;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_any) begin
-      op_request    <= issue_request;
-      op_set[0]     <= issue_set[0];
-      op_set[1]     <= issue_set[1];
-      op_location   <= issue_location;
-      op_list       <= close_list;
-      op_last_valid <= close_last_valid;
-      op_last_cell  <= close_last_cell;
+    if (compare_any) begin
+      op_request    <= compare_request;
+      op_set[0]     <= compare_set[0];
+      op_set[1]     <= compare_set[1];
+      op_location   <= compare_location;
+      op_list       <= compare_list;
+      op_last_valid <= compare_last_valid;
+      op_last_cell  <= compare_last_cell;
+      op_key_equal  <= compare_key_equal;
+      op_same_key   <= compare_request.key == op_request.key;
+      op_cam_hit    <= cam_hit;
+      op_cam_index  <= cam_hit_index;
+      op_key_word   <= compare_key_word;
     end
+  end
+
+  // Register the state words as they leave the macros
+  always_ff @(posedge clk) begin
+    op_state_data[0] <= state_read_data[0];
+    op_state_data[1] <= state_read_data[1];
   end
 
   assign op_by_key      = op_miss || op_install;
@@ -473,39 +555,87 @@ module fmp_lookup
     end
   end
 
-  assign pending_hit[0] = pending_valid && !pending_way && pending_set == op_set[0];
-  assign pending_hit[1] = pending_valid && pending_way && pending_set == op_set[1];
+  // Compare the key read with the op's key; a new key still held for its macro is compared on its flip-flops
+  assign pending_hit[0] = pending_valid && !pending_way && pending_set == compare_set[0];
+  assign pending_hit[1] = pending_valid && pending_way && pending_set == compare_set[1];
 
-  // Take the buffered copy of a word read, else the macro output
+  assign pending_equal = pending_key == compare_request.key;
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       if (pending_hit[w]) begin
-        key_word[w] = pending_key;
+        key_word[w]          = pending_key;
+        compare_key_equal[w] = pending_equal;
       end else begin
-        key_word[w] = key_read_data[w][KEY_BITS-1:0];
-      end
-      if (buffer_hit[w]) begin
-        state_word[w] = entry_t'(buffer_sum[w]);
-      end else begin
-        state_word[w] = entry_t'(state_read_data[w]);
+        key_word[w]          = key_read_data[w][KEY_BITS-1:0];
+        compare_key_equal[w] = key_read_data[w][KEY_BITS-1:0] == compare_request.key;
       end
     end
   end
 
-  // Overflow CAM, compared on its flip-flops in the write stage
+  // Keep the key of a queued start's location for the round start
+  assign compare_key_word = compare_location.way ? key_word[1] : key_word[0];
+
+  // Note the write-stage writes of this cycle, since the op now in the compare stage read its words before them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_state_write <= '0;
+      last_create_way  <= '0;
+      last_create_cam  <= 1'b0;
+    end else begin
+      last_state_write   <= state_write;
+      last_create_way[0] <= create && create_target[0];
+      last_create_way[1] <= create && create_target[1];
+      last_create_cam    <= create && create_target[CAM_SLOT];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      last_state_set[w]  <= state_address[w];
+      last_state_word[w] <= state_write_data[w];
+      last_create_set[w] <= op_set[w];
+    end
+    last_create_index <= cam_free_index;
+  end
+
+  assign pending_match[0] = pending_valid && !pending_way && pending_set == op_set[0];
+  assign pending_match[1] = pending_valid && pending_way && pending_set == op_set[1];
+
+  // Take the buffered copy of a word read, else a write made after the read, else the word read
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      last_state_hit[w] = last_state_write[w] && last_state_set[w] == op_set[w];
+      if (buffer_hit[w]) begin
+        state_word[w] = entry_t'(buffer_sum[w]);
+      end else if (last_state_hit[w]) begin
+        state_word[w] = entry_t'(last_state_word[w]);
+      end else begin
+        state_word[w] = entry_t'(op_state_data[w]);
+      end
+    end
+  end
+
+  // Read the CAM entry that a key op found, or the one that the previous op created for the same key
+  assign same_as_last_cam = last_create_cam && op_same_key;
+  assign cam_found        = same_as_last_cam || (op_cam_hit && cam_read_valid);
+  assign cam_found_index  = same_as_last_cam ? last_create_index : op_cam_index;
+  assign cam_read_index   = op_by_key ? cam_found_index : op_location.index[CAM_INDEX_BITS-1:0];
+
+  // Overflow CAM, compared on its flip-flops in the compare stage
   fmp_ovf_cam #(
     .CAM_DEPTH (CAM_DEPTH)
   ) u_cam (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
-    .compare_key      (op_request.key),
+    .compare_key      (compare_request.key),
     .hit              (cam_hit),
     .hit_index        (cam_hit_index),
-    .hit_entry        (cam_hit_entry),
-    .read_index       (op_location.index[CAM_INDEX_BITS-1:0]),
+    .read_index       (cam_read_index),
     .read_key         (cam_read_key),
     .read_entry       (cam_read_entry),
+    .read_valid       (cam_read_valid),
     .free_valid       (cam_free_valid),
     .free_index       (cam_free_index),
     .write_enable     (cam_write_enable),
@@ -617,30 +747,20 @@ module fmp_lookup
   assign has_cells = !op_request.marker;
   assign live      = has_cells && !op_request.dropped;
 
-  // Key ops see the matching CAM entry, location ops the indexed one
-  assign key_candidate[0]          = state_word[0];
-  assign key_candidate[1]          = state_word[1];
-  assign key_candidate[CAM_SLOT]   = cam_hit_entry;
-  assign place_candidate[0]        = state_word[0];
-  assign place_candidate[1]        = state_word[1];
-  assign place_candidate[CAM_SLOT] = cam_read_entry;
+  // Key ops see the matching CAM entry, location ops the indexed one, both on the CAM's read port
+  assign candidate[0]        = state_word[0];
+  assign candidate[1]        = state_word[1];
+  assign candidate[CAM_SLOT] = cam_read_entry;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      candidate[c] = op_by_key ? key_candidate[c] : place_candidate[c];
-    end
-  end
-
-  // Compare the key with both ways and the CAM; a pending key is compared on its flip-flops
-  assign pending_equal = pending_key == op_request.key;
-
+  // Match the key in both ways and the CAM. A location that the previous op gave a new key matches
+  // only if that op had the same key, because its key was not yet in the macro when it was compared.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       way_used[w]  = state_word[w].state != STATE_FREE;
-      key_equal[w] = pending_hit[w] ? pending_equal : key_read_data[w][KEY_BITS-1:0] == op_request.key;
+      key_equal[w] = last_create_way[w] && last_create_set[w] == op_set[w] ? op_same_key : op_key_equal[w];
       hit[w]       = op_by_key && way_used[w] && key_equal[w];
     end
-    hit[CAM_SLOT] = op_by_key && cam_hit;
+    hit[CAM_SLOT] = op_by_key && cam_found;
   end
 
   assign found    = |hit;
@@ -698,11 +818,11 @@ module fmp_lookup
   // Update each candidate as if it were the entry acted on
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      miss_refuse[c] = key_candidate[c].state == STATE_DRAINED && key_candidate[c].marker
+      miss_refuse[c] = candidate[c].state == STATE_DRAINED && candidate[c].marker
                        && !op_request.flagged && !(live && stage_free_valid);
 
       // Apply a miss
-      miss_word[c]     = key_candidate[c];
+      miss_word[c]     = candidate[c];
       miss_word[c].age = now;
       if (op_request.flagged) begin
         miss_word[c].marker = 1'b1;
@@ -710,43 +830,43 @@ module fmp_lookup
         miss_word[c].count  = op_request.count;
       end
       if (live && !miss_refuse[c]) begin
-        if (key_candidate[c].empty) begin
+        if (candidate[c].empty) begin
           miss_word[c].head = op_request.first_cell;
         end
         miss_word[c].empty      = 1'b0;
         miss_word[c].tail       = op_request.last_cell;
         miss_word[c].tail_bytes = op_request.last_bytes;
       end
-      if (key_candidate[c].state == STATE_DRAINED && (!key_candidate[c].marker || op_request.flagged)) begin
+      if (candidate[c].state == STATE_DRAINED && (!candidate[c].marker || op_request.flagged)) begin
         miss_word[c].state = list_ok ? STATE_REPLAY : STATE_QUEUED;
-      end else if (key_candidate[c].state == STATE_DRAINED && !miss_refuse[c]) begin
+      end else if (candidate[c].state == STATE_DRAINED && !miss_refuse[c]) begin
         miss_word[c].state  = STATE_PARKED;
         miss_word[c].marker = 1'b0;
         miss_word[c].count  = '0;
       end
 
       // Apply an install
-      install_take[c]        = key_candidate[c].state == STATE_PARKED || key_candidate[c].state == STATE_DRAINED;
-      install_word[c]        = key_candidate[c];
+      install_take[c]        = candidate[c].state == STATE_PARKED || candidate[c].state == STATE_DRAINED;
+      install_word[c]        = candidate[c];
       install_word[c].state  = list_ok ? STATE_REPLAY : STATE_QUEUED;
       install_word[c].action = op_request.action;
       install_word[c].count  = '0;
 
       // Apply a round close
       if (op_last_valid) begin
-        close_pass[c] = place_candidate[c].state == STATE_REPLAY && !place_candidate[c].empty
-                        && place_candidate[c].tail == op_last_cell;
+        close_pass[c] = candidate[c].state == STATE_REPLAY && !candidate[c].empty
+                        && candidate[c].tail == op_last_cell;
       end else begin
-        close_pass[c] = place_candidate[c].state == STATE_REPLAY && place_candidate[c].empty;
+        close_pass[c] = candidate[c].state == STATE_REPLAY && candidate[c].empty;
       end
-      close_word[c]       = place_candidate[c];
+      close_word[c]       = candidate[c];
       close_word[c].state = STATE_DRAINED;
       close_word[c].empty = 1'b1;
       close_word[c].age   = now;
 
       // Apply a queued start
-      start_pass[c]       = place_candidate[c].state == STATE_QUEUED && list_ok;
-      start_word[c]       = place_candidate[c];
+      start_pass[c]       = candidate[c].state == STATE_QUEUED && list_ok;
+      start_word[c]       = candidate[c];
       start_word[c].state = STATE_REPLAY;
 
       // Pick the word of the op; a scan only frees, so its word is all zero
@@ -813,8 +933,8 @@ module fmp_lookup
   always_comb begin
     if (!op_by_key) begin
       cam_write_index = op_location.index[CAM_INDEX_BITS-1:0];
-    end else if (cam_hit) begin
-      cam_write_index = cam_hit_index;
+    end else if (cam_found) begin
+      cam_write_index = cam_found_index;
     end else begin
       cam_write_index = cam_free_index;
     end
@@ -831,8 +951,8 @@ module fmp_lookup
     for (int w = 0; w < 2; w++) begin
       key_drain[w]      = pending_drain && pending_way == 1'(w);
       state_drain[w]    = drain_found[w] && !issue_read_state[w];
-      key_direct[w]     = key_write_request[w] && !issue_read_key[w] && !pending_hit[w] && !key_drain[w];
-      key_buffered[w]   = key_write_request[w] && (issue_read_key[w] || pending_hit[w] || key_drain[w]);
+      key_direct[w]     = key_write_request[w] && !issue_read_key[w] && !pending_match[w] && !key_drain[w];
+      key_buffered[w]   = key_write_request[w] && (issue_read_key[w] || pending_match[w] || key_drain[w]);
       state_direct[w]   = state_write_request[w] && !issue_read_state[w] && !buffer_hit[w] && !state_drain[w];
       state_buffered[w] = state_write_request[w] && (issue_read_state[w] || buffer_hit[w] || state_drain[w]);
     end
@@ -1014,10 +1134,8 @@ module fmp_lookup
     end
 
     // A queued start reads the key of its location
-    if (op_start && location_select[0]) begin
-      entry_key = key_word[0];
-    end else if (op_start && location_select[1]) begin
-      entry_key = key_word[1];
+    if (op_start && !op_location.in_cam) begin
+      entry_key = op_key_word;
     end else if (op_start) begin
       entry_key = cam_read_key;
     end else begin

@@ -5,6 +5,7 @@ module fmp_miss_rx
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      port_rst_n,
   input  logic                      init_done,
   input  logic                      test_mode,
   input  logic [LENGTH_BITS-1:0]    max_bytes,
@@ -48,7 +49,7 @@ module fmp_miss_rx
     if (!rst_n) begin
       init_seen <= 1'b0;
     end else begin
-      init_seen <= init_done;
+      init_seen <= init_done && port_rst_n;
     end
   end
 
@@ -77,8 +78,9 @@ module fmp_miss_rx
   logic                      skid_last;
   logic [MISS_USER_BITS-1:0] skid_user;
 
-  // Gate the registered ready with reset and initialization, so that no beat moves in a reset cycle
-  assign miss_tready = ready & rst_n & init_seen;
+  // Gate the registered ready with initialization, which falls with the port's reset, so that no
+  // beat moves in a reset cycle
+  assign miss_tready = ready & init_seen;
   assign accept      = miss_tvalid & miss_tready;
   assign main_free   = !main_valid | consume;
   assign main_load   = main_free & (skid_valid | accept);

@@ -12,10 +12,10 @@ module fmp_ovf_cam
   input  key_t                         compare_key,
   output logic                         hit,
   output logic [$clog2(CAM_DEPTH)-1:0] hit_index,
-  output entry_t                       hit_entry,
   input  logic [$clog2(CAM_DEPTH)-1:0] read_index,
   output key_t                         read_key,
   output entry_t                       read_entry,
+  output logic                         read_valid,
   output logic                         free_valid,
   output logic [$clog2(CAM_DEPTH)-1:0] free_index,
 
@@ -35,7 +35,6 @@ module fmp_ovf_cam
   logic [CAM_DEPTH-1:0] entry_write;
   key_t                 keys    [CAM_DEPTH];
   entry_t               entries [CAM_DEPTH];
-  logic [63:0]          hit_sum;
   key_t                 key_sum;
   logic [63:0]          entry_sum;
 
@@ -58,16 +57,6 @@ module fmp_ovf_cam
     end
   end
 
-  // Read the matching entry
-  always_comb begin
-    hit_sum = '0;
-    for (int i = 0; i < CAM_DEPTH; i++) begin
-      hit_sum = hit_sum | (entries[i] & {64{match[i]}});
-    end
-  end
-
-  assign hit_entry = entry_t'(hit_sum);
-
   // Read the indexed entry on its own port, so that no path runs from the compare to it
   always_comb begin
     for (int i = 0; i < CAM_DEPTH; i++) begin
@@ -86,6 +75,7 @@ module fmp_ovf_cam
 
   assign read_key   = key_sum;
   assign read_entry = entry_t'(entry_sum);
+  assign read_valid = |select;
 
   // Find the lowest free entry
   always_comb begin

@@ -18,6 +18,7 @@ module fmp_park_writer
   output logic [7:0]         bank_write_row,
   output logic [255:0]       bank_write_data,
   output logic [BANKS-1:0]   write_banks,
+  output logic [BANKS-1:0]   next_write_banks,
   output logic               desc_write_valid,
   output cell_t              desc_write_cell,
   output descriptor_t        desc_write_word
@@ -52,7 +53,8 @@ module fmp_park_writer
     desc_write_word <= park_desc_word;
   end
 
-  // Report the banks written in this cycle straight from the registers
-  assign write_banks = bank_write;
+  // Report the banks written in this cycle straight from the registers, and those of the next cycle
+  assign write_banks      = bank_write;
+  assign next_write_banks = next_bank;
 
 endmodule

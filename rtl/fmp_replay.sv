@@ -5,6 +5,7 @@ module fmp_replay
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        port_rst_n,
   input  logic                        init_done,
   input  logic                        test_mode,
 
@@ -47,6 +48,8 @@ module fmp_replay
   output logic                        free_cell_valid,
   output cell_t                       free_cell,
   output logic [BANKS-1:0]            reader_banks,
+  input  logic [BANKS-1:0]            park_banks,
+  input  logic [DESC_BANKS-1:0]       desc_busy,
 
   output logic                        read_valid,
   output logic [2:0]                  read_bank,
@@ -78,7 +81,7 @@ module fmp_replay
   localparam int DRAINED_DEPTH = 2;
 
   // New cells are read only while fewer frees than this wait, which bounds the free queue
-  localparam int FREE_LIMIT    = 2;
+  localparam int FREE_LIMIT    = 4;
 
   typedef enum logic [1:0] {
     LIST_IDLE  = 2'd0,
@@ -132,10 +135,12 @@ module fmp_replay
   logic [1:0] install_write;
   logic [1:0] install_read;
   logic [2:0] install_count;
+  logic [2:0] install_count_new;
+  logic       install_open;
   logic       install_push;
   logic       install_pop;
 
-  assign install_ready          = install_count != 3'(INSTALL_DEPTH) && init_done && rst_n;
+  assign install_ready          = install_open;
   assign install_push           = install_valid && install_ready;
   assign install_request_valid  = install_count != '0;
   assign install_request_key    = install_keys[install_read];
@@ -154,7 +159,18 @@ module fmp_replay
       if (install_pop) begin
         install_read <= install_read + 2'd1;
       end
-      install_count <= install_count + 3'(install_push) - 3'(install_pop);
+      install_count <= install_count_new;
+    end
+  end
+
+  // Register the port's ready from the next count, so that it falls with the port's reset
+  assign install_count_new = install_count + 3'(install_push) - 3'(install_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_open <= 1'b0;
+    end else begin
+      install_open <= port_rst_n && init_done && install_count_new != 3'(INSTALL_DEPTH);
     end
   end
 
@@ -269,11 +285,18 @@ module fmp_replay
   logic                 arriving_long;
   cell_t                arriving_next;
   logic [LISTS-1:0]     precandidates;
+  cell_t                waiting_cell [LISTS];
+  logic [LISTS-1:0]     bank_blocked;
+  logic [LISTS-1:0]     desc_blocked;
+  logic [LISTS-1:0]     bank_clear;
+  logic [LISTS-1:0]     clear;
+  logic [LISTS-1:0]     choice;
   logic [LISTS-1:0]     masked;
   logic [LISTS-1:0]     round_robin;
   logic [LISTS-1:0]     round_pick;
   logic                 forced_new;
   logic                 chase_possible;
+  logic                 chase_instead;
   logic                 use_chase_new;
   logic [LISTS-1:0]     pick_new;
 
@@ -358,6 +381,8 @@ module fmp_replay
   logic                   drain_push;
   logic                   drained_pop;
   logic [1:0]             drained_queue_count;
+  logic [1:0]             drained_queue_count_new;
+  logic                   drained_present;
   logic                   drained_write;
   logic                   drained_read;
   drained_message_t       drain_message;
@@ -444,8 +469,28 @@ module fmp_replay
     if (desc_fresh && !read_was_tail) begin
       precandidates = precandidates | read_list;
     end
-    masked         = precandidates & priority_mask;
-    round_robin    = masked != '0 ? lowest(masked) : lowest(precandidates);
+
+    // Pass over a list whose next cell sits in the bank that the park writer takes in the next
+    // cycle, then one whose descriptor bank is likely draining writes, while another list can go
+    // instead. Such a cell was often found too late for the allocator to avoid, and its read would
+    // be refused and cost a replay beat.
+    for (int list = 0; list < LISTS; list++) begin
+      waiting_cell[list] = desc_fresh && read_list[list] ? chase_next : list_next[list];
+      bank_blocked[list] = park_banks[waiting_cell[list][9:7]];
+      desc_blocked[list] = desc_busy[waiting_cell[list][9:8]];
+    end
+    bank_clear = precandidates & ~bank_blocked;
+    clear      = bank_clear & ~desc_blocked;
+    if (clear != '0) begin
+      choice = clear;
+    end else if (bank_clear != '0) begin
+      choice = bank_clear;
+    end else begin
+      choice = precandidates;
+    end
+
+    masked         = choice & priority_mask;
+    round_robin    = masked != '0 ? lowest(masked) : lowest(choice);
     round_pick     = round_here & {LISTS{!round_start.empty}};
     chase_possible = read_state == READ_SECOND && !read_was_tail;
     if (read_state == READ_SECOND) begin
@@ -455,8 +500,11 @@ module fmp_replay
     end else begin
       forced_new = read_middle;
     end
-    use_chase_new = chase_possible && (forced_new || (round_robin == '0 && round_pick == '0));
-    if (forced_new) begin
+
+    // Go on with the chase rather than read a cell that the park writer is sure to take the bank of
+    chase_instead = chase_possible && round_pick == '0 && bank_clear == '0;
+    use_chase_new = chase_possible && (forced_new || chase_instead || (round_robin == '0 && round_pick == '0));
+    if (forced_new || chase_instead) begin
       pick_new = read_list;
     end else if (round_robin != '0) begin
       pick_new = round_robin;
@@ -847,7 +895,7 @@ module fmp_replay
       skid_valid <= 1'b0;
       sent_valid <= 1'b0;
     end else begin
-      out_valid  <= out_take ? skid_valid || feed : 1'b1;
+      out_valid  <= port_rst_n && (out_take ? skid_valid || feed : 1'b1);
       skid_valid <= skid_valid ? !replay_tready : skid_load && !replay_tready;
       sent_valid <= out_valid && replay_tready;
     end
@@ -858,7 +906,7 @@ module fmp_replay
     sent_last <= out_last;
   end
 
-  assign replay_tvalid = out_valid && rst_n;
+  assign replay_tvalid = out_valid;
   assign replay_tdata  = out_data;
   assign replay_tkeep  = out_keep;
   assign replay_tlast  = out_last;
@@ -1021,13 +1069,17 @@ module fmp_replay
     assign drained_entries[entry] = entry_message;
   end
 
+  assign drained_queue_count_new = drained_queue_count + 2'(drain_push) - 2'(drained_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drained_queue_count <= '0;
+      drained_present     <= 1'b0;
       drained_write       <= 1'b0;
       drained_read        <= 1'b0;
     end else begin
-      drained_queue_count <= drained_queue_count + 2'(drain_push) - 2'(drained_pop);
+      drained_queue_count <= drained_queue_count_new;
+      drained_present     <= port_rst_n && drained_queue_count_new != '0;
       if (drain_push) begin
         drained_write <= !drained_write;
       end
@@ -1037,7 +1089,7 @@ module fmp_replay
     end
   end
 
-  assign drained_valid  = drained_queue_count != '0 && rst_n;
+  assign drained_valid  = drained_present;
   assign drained_key    = drained_entries[drained_read].key;
   assign drained_action = drained_entries[drained_read].action;
   assign drained_count  = drained_entries[drained_read].count;

@@ -5,6 +5,7 @@ module fmp_upcall
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   output logic                  stage_free_valid,
   output logic [STAGE_BITS-1:0] stage_free_slot,
@@ -433,13 +434,13 @@ module fmp_upcall
       skid_valid <= 1'b0;
       sent       <= 1'b0;
     end else begin
-      out_valid  <= out_take ? skid_valid || staged_valid : 1'b1;
+      out_valid  <= port_rst_n && (out_take ? skid_valid || staged_valid : 1'b1);
       skid_valid <= skid_valid ? !upcall_tready : staged_valid && out_valid && !upcall_tready;
       sent       <= out_valid && upcall_tready && out_last;
     end
   end
 
-  assign upcall_tvalid = out_valid && rst_n;
+  assign upcall_tvalid = out_valid;
   assign upcall_tdata  = out_data;
   assign upcall_tkeep  = out_keep;
   assign upcall_tlast  = out_last;
