@@ -15,9 +15,9 @@ include flow/flow.mk
 # Run the checks that every landing runs
 test: bench fourstate ci-flow early check-floorplan flow-check-fault
 
-# Run the testbench and the mutants on the RTL
+# Run the testbench, its coverage and the mutants on the RTL
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 # Check that no control output is unknown after reset
 fourstate:
