@@ -5,6 +5,56 @@ read_db $::env(FLOW_STAGE)/3_2_global.odb
 read_timing $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
+# Flip-flops that drive an output port through buffers and inverters alone, with those buffers
+# and inverters
+proc output_registers {block patterns} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          dict lappend found $inst $bterm
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && [$iterm isOutputSignal]} {
+          lappend nets [[$inst findITerm A] getNet]
+          dict lappend found $inst $bterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Move the registers of the miss and replay outputs beside their pins on the west edge, before
+# the chains are ordered by place. The replay outputs keep only a third of the cycle, which the
+# wire from the middle of the core would take otherwise. Legalization spreads them along the
+# rows next to the edge. Input registers stay where placement put them, since their ports
+# leave them more than half the cycle and the logic behind them is far from the edge.
+set core [$block getCoreArea]
+set moved 0
+dict for {inst bterms} [output_registers $block {miss_* replay_*}] {
+  set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+  set y [expr {max([$core yMin], min([$core yMax] - [dbu 1.0], ([$box yMin] + [$box yMax]) / 2))}]
+  $inst setLocation [expr {[$core xMin] + [dbu 1.0]}] $y
+  incr moved
+}
+puts "chains: $moved output registers and their buffers moved beside their west pins"
+
 # Scan flip-flops by clock domain, with their places
 set domains [dict create]
 foreach inst [$block getInsts] {
