@@ -556,14 +556,14 @@ Requests that meet
        for ``DRAINED``. In both orders the packet leaves after every earlier
        packet of the key.
    * - An install and a miss lookup of one key
-     - They take effect one after the other, the install first when both are
-       ready in one cycle, and each sees the other's result. Because an
-       install reaches the lookup in fewer cycles than a miss, a flagged packet
-       that follows an install on the ports is looked up after it, while a
-       miss that arrives within about three cycles before an install may be
-       looked up after it too. A packet linked to
-       a ``PARKED`` entry before the install is replayed in the install's
-       round, and one looked up after it joins that round.
+     - They take effect one after the other, and each sees the other's
+       result. A packet is looked up after every install taken before the
+       cycle in which its last beat is taken (for a packet ended by a new
+       first beat, that beat), so a flagged packet that follows an install on
+       the ports is looked up after it. Of the installs taken in that cycle or
+       later, at most one is looked up before the packet. A packet linked to a
+       ``PARKED`` entry before the install is replayed in the install's round,
+       and one looked up after it joins that round.
    * - An aging free and an install of one key
      - The order is free. If the free comes first, the parked packets are
        lost and the install opens a new entry answered at once with count 0.

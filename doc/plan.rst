@@ -49,7 +49,7 @@ descriptors and reads the cells back out of the same banks to the west edge.
    * - ``fmp_miss_rx``
      - Miss port skid buffer, framing into cells, key capture at the first
        beat, drop decisions, and a queue of lookup requests issued at the
-       last beat (an output register and two entries, one request every two
+       last beat (an output register and three entries, one request every two
        cycles in steady state)
    * - ``fmp_park_writer``
      - Writes each beat into its bank and each finished cell's descriptor
@@ -58,7 +58,7 @@ descriptors and reads the cells back out of the same banks to the west edge.
        per list, the bank choice that avoids the reader's banks, and the
        arbitration of the four descriptor macros
    * - ``fmp_lookup``
-     - Two set hashes, the two-way key and state access, the R and W pipeline,
+     - Two set hashes, the two-way key and state access, the R, C and W pipeline,
        merge or new entry, list append, the requests of the other units, and
        the entry state machine
    * - ``fmp_ovf_cam``
@@ -254,45 +254,58 @@ the exclusive OR of the same bytes after byte ``i`` is rotated left by
 Lookup pipeline
 ---------------
 
-A lookup operation takes two stages. In R, the operation's macro reads are
+A lookup operation passes three stages. In R, the operation's macro reads are
 issued. A key operation (a miss lookup or an install) reads both key macros
 and both state macros at the two hashed sets. A round close reads the state
 macro of its way, and a queued start reads the key and state macro of its way.
 Neither reads a macro for a CAM location. An aging scan reads both state macros
-at one set, or one CAM entry. In W, the data is back from the macros, the keys
-are compared, the way or CAM entry is chosen, the entry word is updated and the
-new words are written at the end of the same cycle. Every result that W sends
-to another unit (round start, append, close answer, upcall job, descriptor
-write, freed chain and counter pulse) is registered and leaves one cycle after
-W. A new operation can issue every cycle.
+at one set, or one CAM entry. In C, the words come out of the macros, both key
+words are compared with the operation's key, and the CAM is compared against
+its flip-flops. The compare results and both state words are registered at the
+end of C. In W, the way or CAM entry is chosen, the entry word is updated and
+the new words are written at the end of the same cycle. Every result that W
+sends to another unit (round start, append, close answer, upcall job,
+descriptor write, freed chain and counter pulse) is registered and leaves one
+cycle after W. A new operation can issue every cycle.
+
+The hashes of the waiting miss and of the waiting install are both computed
+from their registers before an operation is chosen, so the choice only selects
+one of the sets for the macro addresses.
 
 W is the only writer of key words, entry words and CAM entries. Installs, round
 closes, queued starts and aging scans are operations like a miss lookup. Their
 changes are computed from the current word in W rather than from an earlier
-copy. The CAM is compared in W against its flip-flops, which hold the previous
-W's update. A ``FREE`` state word marks a free entry. The key's valid bit is
-set when the entry is created and cleared only by the initialization sweep, and
-aging writes only the state macro.
+copy. A ``FREE`` state word marks a free entry. The key's valid bit is set when
+the entry is created and cleared only by the initialization sweep, and aging
+writes only the state macro.
 
 The state macros are single-ported. A W write of a state word goes into a write
-buffer of four entries when the operation in R reads that macro at any address,
+buffer of six entries when the operation in R reads that macro at any address,
 when the buffer drains into that macro in the same cycle, or when the address
 is already buffered, in which case it updates that entry. Otherwise it goes
-straight to the macro. The buffer drains its lowest entry in every cycle in
-which the operation in R does not read that entry's macro. W takes a state word
-from the buffer when macro and address match a buffered entry, and from the
-macro otherwise. The matches use registered addresses and run during the
-macro's clock-to-output time. A write goes straight to a macro only in a cycle
-in which R does not read that macro, so no operation needs the previous cycle's
-write and there is no bypass of it.
+straight to the macro. The buffer drains its lowest entry for each macro in
+every cycle in which the operation in R does not read that macro. W takes a
+state word from the buffer when macro and address match a buffered entry, else
+from the previous cycle's direct write when it went to the same macro and
+address, and else from the word registered in C. The previous cycle's write is
+the only one that the word read can miss. It was made after the read, while a
+write made in the cycle of the read went to the buffer. The matches use
+registered addresses.
 
 The buffer holds state words only. A new entry's key is written straight to its
 key macro when the operation in R does not read the key macros. Otherwise it
-waits in a single pending-key register, which W compares in place of the macro
+waits in a single pending-key register, which C compares in place of the macro
 word. Misses, installs and queued starts, the operations that read the key
 macros, issue only while that register is empty, so it drains in the next
-cycle. Two operations on one key therefore see each other in order, whether
-they are one or two cycles apart.
+cycle. The CAM flip-flops hold every update up to the previous W.
+
+An operation in C compares its key before the operation one step ahead of it,
+which is then in W, has written its words. W therefore corrects the compare for
+that one operation. When the operation ahead created an entry at the same way
+and set, or in the CAM, the keys match only if both operations have the same
+key. Two operations on one key
+therefore see each other in order, whether they are one, two or more cycles
+apart.
 
 .. list-table:: Issue priority, highest first
    :header-rows: 1
@@ -302,38 +315,48 @@ they are one or two cycles apart.
      - Operation
      - Source
    * - 1
-     - Install
-     - Install queue of ``fmp_replay``
+     - Miss lookup or install, in the order below
+     - Lookup queue of ``fmp_miss_rx`` and install queue of ``fmp_replay``
    * - 2
-     - Miss lookup
-     - Lookup queue of ``fmp_miss_rx``
-   * - 3
      - Round close
      - A replay list that has read its tail cell
-   * - 4
+   * - 3
      - Queued start
      - A ``QUEUED`` entry waiting in a queue of four locations, or found by a scan, once a replay list is free
-   * - 5
+   * - 4
      - Aging scan
      - ``fmp_aging``
 
-An install goes ahead of a miss because it reaches the lookup one cycle after
-its port, while a miss needs at least three, so a flagged packet that follows an
-install on the ports is looked up after it. An operation that can start a round
-(an install, a queued start or a flagged miss) waits one cycle after another
-one, because the replay engine offers a list that was just taken for one more
-cycle. A ``QUEUED`` entry is put into a queue of four locations when it is
-made, and starts as soon as a list is offered; only when that queue is full
-does it wait for the scan.
+A waiting miss and a waiting install are ordered by their ports. The replay
+engine counts the installs taken on the port, modulo 16, and the receiver
+stores with each beat the count of the installs taken before it. The lookup
+counts the installs that have issued. A miss issues only after every install
+taken before its last beat, so a flagged packet that follows an install on the
+ports is looked up after it. These are at most the four that the install queue
+holds. Of the installs taken later, the first that finds the miss waiting goes
+ahead of it, and the miss then goes ahead of all others. An install therefore
+keeps its latency while misses stream, and a miss waits behind at most one
+install that came after it. An install taken just after a miss's last
+beat can issue before the miss reaches the lookup, and it then counts as that
+one install. The one of the two that is not picked also waits while the other
+is held, for example by the round gap below. Every condition that holds either
+one clears within a few cycles, so neither starves.
 
-No operation issues during initialization or while the write buffer holds more
-than two entries. A miss lookup also waits while the allocator cannot take
-another append or freed chain, and a miss, an install or a queued start waits
-while the pending-key register is full. A scan issues only with the write
-buffer empty, room for a freed chain, no queued start waiting and no scan in W,
-so one scan is in flight at a time. New entries alternate between the ways and
-fall back to the other way, then to the lowest free CAM entry, so each state
-macro takes about half of the write-backs.
+An operation that can start a round (an install, a queued start or a flagged
+miss) waits one cycle after another one, because the replay engine offers a
+list that was just taken for one more cycle. A ``QUEUED`` entry is put into a
+queue of four locations when it is made, and starts as soon as a list is
+offered. Only when that queue is full does it wait for the scan.
+
+No operation issues during initialization, or unless the write buffer's
+entries, with one more for an operation in C, number at most four. A miss
+lookup also waits while the allocator cannot take another append or freed
+chain, a third miss in a row waits one cycle, and a miss, an install or a
+queued start waits while the pending-key register is full. A scan issues only
+with the write buffer empty, room for a freed chain, no queued start waiting
+and no scan in C or W, so one scan is in flight at a time. New entries
+alternate between the ways and fall back to the other way, then to the lowest
+free CAM entry, so each state macro takes about half of the write-backs.
 
 Parking
 -------
@@ -350,7 +373,9 @@ go back to the free list as one chain.
 The allocator offers a registered cell that it chooses every cycle. The choice
 avoids the banks that the replay engine may read in the next two cycles and the
 bank being written, so the park writer and the replay reader do not meet on a
-bank while the free lists offer a choice.
+bank while the free lists offer a choice. The park writer also reports the
+banks that it writes in the next cycle, which the replay engine uses to pick
+its next list.
 
 Replay
 ------
@@ -364,6 +389,12 @@ together with the cell's descriptor read, and the read of beat 1 in the next
 cycle without waiting for the byte count. The descriptor is registered before
 a read is issued from it, and beat 1 is discarded when the cell holds 32 bytes
 or fewer. The next cell is therefore known before the current one ends.
+
+When it picks the next list, the engine passes over a list whose next cell
+lies in the bank that the park writer takes in the next cycle, and then over one
+whose descriptor bank has two or more writes queued, as long as another list
+can go instead. Such a cell was often taken too late for the allocator to
+avoid, and its read would be refused and cost a replay beat.
 
 Cells are freed once read, except the list's tail cell, which is held until an
 append moves the tail on or the round closes. An append to an entry in
@@ -399,7 +430,9 @@ macro.
      - 0, and 1 for each operation that issues first
    * - R, macros read
      - 1
-   * - W, compare, entry to ``REPLAY``
+   * - C, keys compared
+     - 1
+   * - W, entry to ``REPLAY``
      - 1
    * - Round start registered, list loaded and picked
      - 1
@@ -410,7 +443,7 @@ macro.
    * - Output register loaded, ``replay_tvalid`` high in the next cycle
      - 1
    * - Total without contention
-     - 7, against at most 9
+     - 8, against at most 9
 
 Upcall
 ------
@@ -476,14 +509,16 @@ The macro clock pins lead the register tree by 40 to 60 ps at SS, which is
 Each reset is synchronized in its domain by ``fmp_reset_sync``, which
 asserts and releases through two flip-flops. The synchronized core reset is
 then copied into one register per unit, so that each unit's reset tree starts
-near it. The core reset therefore acts at the third rising edge of ``clk``
-after ``rst_n`` falls and is released at the third edge after it rises, and the
-APB reset acts and is released at the second edge of ``apb_pclk``. In
-``test_mode`` the synchronizers and the copies are bypassed. Control flip-flops
-have a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
-one. Datapath registers have no reset. The ready and valid outputs are gated by
-each unit's reset, so no port takes a transfer in the cycle in which the reset
-takes effect. After the core reset, the lookup clears the valid bits of both key
+near it. The registers behind the ready and valid outputs are cleared straight
+from the synchronizer output instead, one cycle ahead of the unit copies. The
+core reset therefore acts on the ports at the third rising edge of ``clk``
+after ``rst_n`` falls and on the units at the fourth, and it is released at the
+third edge after ``rst_n`` rises. The APB reset acts and is released at the
+second edge of ``apb_pclk``. In ``test_mode`` the synchronizers and the copies
+are bypassed. Control flip-flops have a synchronous reset, because no ASAP7
+scan flip-flop has an asynchronous one. Datapath registers have no reset.
+The port registers are cleared at the edge at which the reset takes effect, so
+no port takes a transfer from that edge on. After the core reset, the lookup clears the valid bits of both key
 macros and writes ``FREE`` into both state macros while the allocator rebuilds
 the four free lists. Both passes take 256 cycles and run in parallel, and the
 allocator then fills its prefetch of free cells. ``install_ready`` rises when
@@ -850,42 +885,33 @@ macros and are estimates. Sign-off derates those views by 10%.
 The clock lead therefore buys 40 to 60 ps on the read paths and most of the macro
 hold, and costs the same on the short register-to-macro paths.
 
-The critical loop is the lookup's W stage. It starts at the clock pin of a key
-or state macro and ends at the data pins of the same macros, and the clock lead does
-not change it.
+The merge loop is the lookup's W stage. It starts at the registers that C
+loads and at the write buffer, and it ends at the address and data pins of the
+state macros, at the write buffer and at the register of the previous cycle's
+write, which the next operation's W reads. It therefore has the register to
+macro input budget above. The key compare left the loop for C, which has the
+macro output to register budget.
 
-.. list-table:: Critical loop at SS
+.. list-table:: Lookup stages at SS
    :header-rows: 1
-   :widths: 70 30
+   :widths: 12 63 25
 
-   * - Step
+   * - Stage
+     - Steps
      - Budget (ps)
-   * - Macro clock to output, 218 typical + 10%
-     - 240
-   * - Wire from the macros into the lookup channel
-     - 40
-   * - Read data select (write buffer or macro)
-     - 30
-   * - Key compare, 120 bits, both ways
-     - 130
-   * - Hit and way choice, merge of pending requests
-     - 100
-   * - Entry update and write data select
-     - 130
-   * - Wire and fan-out to the macro inputs
-     - 80
-   * - Macro setup, 50 typical + 10%
-     - 55
-   * - Setup uncertainty
-     - 27
-   * - Total
-     - 832
-   * - Margin to 909
-     - 77 (8.5%)
+   * - C
+     - Wire from the macros into the lookup channel (40), pending-key select
+       (30), key compare of 120 bits in both ways (130), register setup (20)
+     - 220 of 682
+   * - W
+     - State word select from the buffer, the previous write or the register,
+       hit and way choice, entry update, write data and address select, wire
+       and fan-out to the macro and buffer inputs
+     - 767
 
-The CAM compare runs in parallel with the macro clock-to-output, on flip-flops,
-and joins at the hit choice. LVT is the default threshold. SLVT cells, at most
-25% of the cells, go first to this loop and to the replay ready path.
+The CAM compare runs in C on its flip-flops, beside the key compare. LVT is
+the default threshold. SLVT cells, at most 25% of the cells, go first to this
+loop and to the replay ready path.
 
 Size
 ----

@@ -146,6 +146,7 @@ module fmp
   logic                   install_request_ready;
   key_t                   install_request_key;
   action_t                install_request_action;
+  logic [ORDER_BITS-1:0]  installs_taken;
   logic                   free_list_valid;
   logic [LIST_BITS-1:0]   free_list;
   logic                   round_start_valid;
@@ -228,6 +229,7 @@ module fmp
     .init_done        (init_done),
     .test_mode        (test_mode),
     .max_bytes        (max_bytes),
+    .installs_taken   (installs_taken),
     .miss_tvalid      (miss_tvalid),
     .miss_tready      (miss_tready),
     .miss_tdata       (miss_tdata),
@@ -397,6 +399,7 @@ module fmp
     .install_request_ready  (install_request_ready),
     .install_request_key    (install_request_key),
     .install_request_action (install_request_action),
+    .installs_taken         (installs_taken),
     .free_list_valid        (free_list_valid),
     .free_list              (free_list),
     .round_start_valid      (round_start_valid),

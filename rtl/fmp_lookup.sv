@@ -96,12 +96,18 @@ module fmp_lookup
   logic                      issue_scan;
   logic                      round_gap;
   logic                      issue_any;
+  logic                      issue_key;
+  logic [ORDER_BITS-1:0]     installs_issued;
+  logic [ORDER_BITS-1:0]     installs_ahead;
+  logic                      install_first;
+  logic                      pick_miss;
   location_t                 scan_location;
   lookup_request_t           install_request;
   lookup_request_t           issue_request;
   location_t                 issue_location;
-  logic [SET_BITS-1:0]       issue_hash [2];
-  logic [SET_BITS-1:0]       issue_set  [2];
+  logic [SET_BITS-1:0]       request_hash [2];
+  logic [SET_BITS-1:0]       install_hash [2];
+  logic [SET_BITS-1:0]       issue_set    [2];
   logic [1:0]                issue_read_key;
   logic [1:0]                issue_read_state;
 
@@ -368,20 +374,37 @@ module fmp_lookup
   // and leave its entry QUEUED until the scan comes by.
   assign round_gap = compare_install || compare_start || (compare_miss && compare_request.flagged);
 
-  // Issue one op: install, miss, close, queued start, then scan. An install goes ahead of a miss
-  // because it reaches the lookup in fewer cycles after its port than a miss does, so a flagged
-  // packet that follows an install on the ports is looked up after it. A third miss in a row waits
-  // one cycle, because the allocator's append room counts only two appends on their way.
+  // Order a waiting miss and install. The miss carries the number of installs taken before its
+  // last beat and waits while fewer have issued, so that a flagged packet never overtakes its
+  // install. One later install may still go first, which keeps the install latency while misses
+  // stream, and the miss then goes ahead of every other. The difference is signed, because an
+  // install taken just after the last beat can issue before the miss reaches the lookup.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      installs_issued <= '0;
+    end else if (issue_install) begin
+      installs_issued <= installs_issued + 1'b1;
+    end
+  end
+
+  assign installs_ahead = request.installs_before - installs_issued;
+  assign install_first  = !installs_ahead[ORDER_BITS-1];
+  assign pick_miss      = request_valid && !(install_valid && install_first);
+
+  // Issue one op: the miss or the install picked, then close, queued start and scan. The one not
+  // picked also waits while the other is held. A third miss in a row waits one cycle, because the
+  // allocator's append room counts only two appends on their way.
   assign issue_allowed = !init_active && buffer_room;
-  assign issue_install = issue_allowed && key_room && install_valid && !round_gap;
-  assign issue_miss    = issue_allowed && key_room && request_valid && append_space && chain_room && !install_valid
+  assign issue_install = issue_allowed && key_room && install_valid && !pick_miss && !round_gap;
+  assign issue_miss    = issue_allowed && key_room && pick_miss && append_space && chain_room
                          && !(round_gap && request.flagged) && !(compare_miss && op_miss);
   assign issue_close   = issue_allowed && close_valid && !issue_miss && !issue_install;
   assign issue_start   = issue_allowed && key_room && (start_pending || wait_ready) && !round_gap && !issue_miss
                          && !issue_install && !issue_close;
   assign issue_scan    = issue_allowed && chain_room && buffer_empty && !start_pending && !compare_scan && !op_scan
                          && !issue_miss && !issue_install && !issue_close && !issue_start;
-  assign issue_any     = issue_miss || issue_install || issue_close || issue_start || issue_scan;
+  assign issue_key     = issue_miss || issue_install;
+  assign issue_any     = issue_key || issue_close || issue_start || issue_scan;
 
   assign request_ready = issue_miss;
   assign install_ready = issue_install;
@@ -394,10 +417,12 @@ module fmp_lookup
     install_request.action = install_action;
   end
 
-  // Hash the key of a miss or an install
-  assign issue_request = issue_miss ? request : install_request;
-  assign issue_hash[0] = hash_way0(issue_request.key);
-  assign issue_hash[1] = hash_way1(issue_request.key);
+  // Hash both keys before the grant, so that the grant only selects a set
+  assign request_hash[0] = hash_way0(request.key);
+  assign request_hash[1] = hash_way1(request.key);
+  assign install_hash[0] = hash_way0(install_key);
+  assign install_hash[1] = hash_way1(install_key);
+  assign issue_request   = pick_miss ? request : install_request;
 
   // Choose the location of a location op
   always_comb begin
@@ -415,14 +440,16 @@ module fmp_lookup
   // Choose the read address and the macros read in each way
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      if (issue_miss || issue_install) begin
-        issue_set[w] = issue_hash[w];
+      if (issue_key && pick_miss) begin
+        issue_set[w] = request_hash[w];
+      end else if (issue_key) begin
+        issue_set[w] = install_hash[w];
       end else begin
         issue_set[w] = issue_location.index;
       end
-      issue_read_key[w]   = issue_miss || issue_install
+      issue_read_key[w]   = issue_key
                             || (issue_start && !issue_location.in_cam && issue_location.way == 1'(w));
-      issue_read_state[w] = issue_miss || issue_install || (issue_scan && !issue_location.in_cam)
+      issue_read_state[w] = issue_key || (issue_scan && !issue_location.in_cam)
                             || ((issue_close || issue_start) && !issue_location.in_cam
                                 && issue_location.way == 1'(w));
     end

@@ -9,6 +9,7 @@ module fmp_miss_rx
   input  logic                      init_done,
   input  logic                      test_mode,
   input  logic [LENGTH_BITS-1:0]    max_bytes,
+  input  logic [ORDER_BITS-1:0]     installs_taken,
 
   input  logic                      miss_tvalid,
   output logic                      miss_tready,
@@ -73,10 +74,12 @@ module fmp_miss_rx
   logic [31:0]               main_keep;
   logic                      main_last;
   logic [MISS_USER_BITS-1:0] main_user;
+  logic [ORDER_BITS-1:0]     main_installs;
   logic [255:0]              skid_data;
   logic [31:0]               skid_keep;
   logic                      skid_last;
   logic [MISS_USER_BITS-1:0] skid_user;
+  logic [ORDER_BITS-1:0]     skid_installs;
 
   // Gate the registered ready with initialization, which falls with the port's reset, so that no
   // beat moves in a reset cycle
@@ -130,25 +133,29 @@ module fmp_miss_rx
     skid_select <= next_skid_valid;
   end
 
+  // Note with each beat the installs taken before it, which order its lookup against them
   always_ff @(posedge main_clk) begin
     if (skid_select) begin
-      main_data <= skid_data;
-      main_keep <= skid_keep;
-      main_last <= skid_last;
-      main_user <= skid_user;
+      main_data     <= skid_data;
+      main_keep     <= skid_keep;
+      main_last     <= skid_last;
+      main_user     <= skid_user;
+      main_installs <= skid_installs;
     end else begin
-      main_data <= miss_tdata;
-      main_keep <= miss_tkeep;
-      main_last <= miss_tlast;
-      main_user <= miss_tuser;
+      main_data     <= miss_tdata;
+      main_keep     <= miss_tkeep;
+      main_last     <= miss_tlast;
+      main_user     <= miss_tuser;
+      main_installs <= installs_taken;
     end
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= miss_tdata;
-    skid_keep <= miss_tkeep;
-    skid_last <= miss_tlast;
-    skid_user <= miss_tuser;
+    skid_data     <= miss_tdata;
+    skid_keep     <= miss_tkeep;
+    skid_last     <= miss_tlast;
+    skid_user     <= miss_tuser;
+    skid_installs <= installs_taken;
   end
 
   // Packet state of the head beat
@@ -329,6 +336,7 @@ module fmp_miss_rx
   logic [5:0]   write_beat_bytes;
   logic [255:0] write_data;
   logic         write_clk;
+  logic [ORDER_BITS-1:0] write_installs;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -357,6 +365,7 @@ module fmp_miss_rx
     write_eop        <= main_last;
     write_cell_bytes <= cell_bytes;
     write_beat_bytes <= beat_bytes;
+    write_installs   <= main_installs;
   end
 
   fmp_clock_gate u_write_gate (
@@ -458,17 +467,18 @@ module fmp_miss_rx
   lookup_request_t new_request;
 
   always_comb begin
-    new_request.key         = packet_key;
-    new_request.action      = packet_action;
-    new_request.flagged     = packet_flagged;
-    new_request.count       = packet_count;
-    new_request.marker      = !has_cell_after;
-    new_request.dropped     = write_dropped | failed_after;
-    new_request.first_cell  = write_start ? alloc_cell : first_cell;
-    new_request.second_cell = second_cell;
-    new_request.last_cell   = park_cell;
-    new_request.last_bytes  = write_cell_bytes;
-    new_request.length      = new_length;
+    new_request.key             = packet_key;
+    new_request.action          = packet_action;
+    new_request.flagged         = packet_flagged;
+    new_request.count           = packet_count;
+    new_request.marker          = !has_cell_after;
+    new_request.dropped         = write_dropped | failed_after;
+    new_request.first_cell      = write_start ? alloc_cell : first_cell;
+    new_request.second_cell     = second_cell;
+    new_request.last_cell       = park_cell;
+    new_request.last_bytes      = write_cell_bytes;
+    new_request.length          = new_length;
+    new_request.installs_before = write_installs;
   end
 
   // Register the drop events; a packet counts one drop

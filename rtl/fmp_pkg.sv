@@ -17,6 +17,7 @@ package fmp_pkg;
   localparam int LENGTH_BITS  = 14;
   localparam int STAGE_SLOTS  = 8;
   localparam int STAGE_BITS   = 3;
+  localparam int ORDER_BITS   = 4;
 
   // Miss port user bits
   localparam int MISS_USER_BITS   = 149;
@@ -100,6 +101,7 @@ package fmp_pkg;
     cell_t              last_cell;
     logic [5:0]         last_bytes;
     logic [LENGTH_BITS-1:0] length;
+    logic [ORDER_BITS-1:0]  installs_before;  // installs taken before the last beat, modulo 16
   } lookup_request_t;
 
   // Upcall job from the lookup write stage

@@ -18,6 +18,7 @@ module fmp_replay
   input  logic                        install_request_ready,
   output key_t                        install_request_key,
   output action_t                     install_request_action,
+  output logic [ORDER_BITS-1:0]       installs_taken,
 
   output logic                        free_list_valid,
   output logic [LIST_BITS-1:0]        free_list,
@@ -160,6 +161,15 @@ module fmp_replay
         install_read <= install_read + 2'd1;
       end
       install_count <= install_count_new;
+    end
+  end
+
+  // Count the installs taken, so that each miss can tell the installs taken before its last beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      installs_taken <= '0;
+    end else if (install_push) begin
+      installs_taken <= installs_taken + 1'b1;
     end
   end
 
