@@ -1480,7 +1480,8 @@ module fmp_tb;
     end
   endtask
 
-  // Multi-cell packets on one key, and a long packet arriving across its install
+  // Multi-cell packets on one key, a long packet arriving across its install, and new keys while a
+  // long list replays
   task automatic test_multicell();
     flow_rule rule;
     flow_rule first_key;
@@ -1544,6 +1545,22 @@ module fmp_tb;
     send(make_packet(rule, 90));
     wait_active(rule, 3000);
     replay_ready_percent = 100;
+    end_checks();
+
+    // Open new keys while a long list replays, so that upcall copies meet replay reads in every bank
+    note("new keys while a long list replays");
+    rule = directed_rule();
+    for (int i = 0; i < 16; i++) begin
+      send(make_packet(rule, 1500));
+    end
+    wait_upcall(rule, 3000);
+    wait_miss_idle(3000);
+    install_now(rule, rule.action, 1'b1);
+    for (int i = 0; i < 120; i++) begin
+      wait_upcall_room(4);
+      send(make_packet(directed_rule(), i % 2 == 0 ? 128 : 100));
+    end
+    wait_active(rule, 6000);
     end_checks();
   endtask
 
@@ -1620,7 +1637,17 @@ module fmp_tb;
     note($sformatf("filling one set pair and %0d CAM entries", CAM_ENTRIES));
     for (int i = 0; i < CAM_ENTRIES + 2; i++) begin
       wait_upcall_room(4);
+
+      // Follow the lookup that gives the second CAM key its entry with a second lookup of that key
+      // in the next cycle, with nothing else in flight
+      if (i == 3) begin
+        wait_miss_idle(1000);
+        wait_cycles(8);
+      end
       send(make_packet(colliding[i], 64));
+      if (i == 3) begin
+        send(make_packet(colliding[i], 32));
+      end
     end
     packet = make_packet(colliding[CAM_ENTRIES + 2], 64);
     expect_drop(packet, DROP_TABLE_FULL);
@@ -1841,6 +1868,7 @@ module fmp_tb;
     bench_packet packet;
     logic [31:0] data;
     int cells;
+    int cells_before;
     start_test("fill");
 
     // Hold the upcall port until a new key finds no staging slot. The eight slots
@@ -1873,6 +1901,26 @@ module fmp_tb;
       note($sformatf("staging full after %0d messages waiting", staged.size() - 1));
     end
     expect_counter(COUNTER_DROP_STAGING_FULL, dropped == null ? 0 : 1);
+
+    // Drop 64-byte packets of new keys at the line rate while staging stays full, so that their
+    // cells come back faster than the allocator can walk them, and every one must come back
+    if (dropped != null) begin
+      note("new keys at the line rate while staging is full");
+      read_free_cells(cells_before);
+      for (int i = 0; i < 40; i++) begin
+        packet = make_packet(directed_rule(), 64);
+        expect_drop(packet, DROP_STAGING_FULL);
+        send(packet);
+      end
+      wait_miss_idle(2000);
+      wait_cycles(100);
+      read_free_cells(cells);
+      if (cells != cells_before) begin
+        bench_error($sformatf("FREE_CELLS %0d after 40 packets dropped for staging, expected %0d", cells,
+                              cells_before));
+      end
+      expect_counter(COUNTER_DROP_STAGING_FULL, model.counters[COUNTER_DROP_STAGING_FULL]);
+    end
     upcall_ready_percent = 100;
     wait_cycles(100);
     if (dropped != null) begin
@@ -2198,7 +2246,52 @@ module fmp_tb;
     end
   endtask
 
-  // Core reset alone in mid-traffic, then accesses in the first cycle after it
+  // A core reset with test_mode high acts at once, because test_mode makes the reset synchronizers
+  // transparent. test_mode falls again while rst_n is still low, and the block then runs as before.
+  task automatic core_reset_in_test_mode();
+    flow_rule rule;
+    note("core reset with test_mode high");
+
+    // Start from an idle block whose readies are high
+    @(negedge clk);
+    if (!miss_tready || !install_ready) begin
+      bench_error("miss_tready or install_ready low in an idle block");
+    end
+
+    // Assert the reset in test mode and expect every ready and valid low from the first edge
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    for (int edges = 1; edges <= CORE_RESET_EDGES; edges++) begin
+      wait_cycles(1);
+      if (miss_tready || install_ready || replay_tvalid || upcall_tvalid || drained_valid) begin
+        bench_error($sformatf("a ready or valid is high %0d edges into a core reset in test mode", edges));
+      end
+    end
+
+    // Leave test mode in reset, then release as usual
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    while (!miss_tready) begin
+      @(negedge clk);
+    end
+    note("initialized after the reset in test mode");
+    apb_expect(REG_STATUS, 32'h3, 32'h3, "STATUS after the core reset in test mode");
+    apb_write(REG_STATUS, 32'h1);
+
+    // Park, install and replay a key again
+    rule = directed_rule();
+    send(make_packet(rule, 200));
+    send(make_packet(rule, 64));
+    wait_upcall(rule, 2000);
+    install_now(rule, rule.action, 1'b1);
+    wait_active(rule, 2000);
+    end_checks();
+  endtask
+
+  // Core reset alone in mid-traffic, then accesses in the first cycle after it, and a core reset in
+  // test mode
   task automatic test_core_reset();
     flow_rule rule;
     flow_rule installed;
@@ -2294,6 +2387,7 @@ module fmp_tb;
     wait_upcall(rule, 3000);
     wait_active(installed, 3000);
     end_checks();
+    core_reset_in_test_mode();
   endtask
 
   // Write a register and read back what it stores
