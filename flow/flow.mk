@@ -104,11 +104,15 @@ $(FLOW_STAGE)/5_2_routed.odb: $(FLOW_STAGE)/5_1_global.odb flow/route_detail.tcl
 	@mkdir -p $(FLOW_STAGE)/reports
 	$(call flow_run,5_2_routed,flow/route_detail.tcl)
 
-flow-route: $(FLOW_STAGE)/5_2_routed.odb
+# Scripted fixes on the routed database
+$(FLOW_STAGE)/5_3_eco.odb: $(FLOW_STAGE)/5_2_routed.odb flow/eco.tcl
+	$(call flow_run,5_3_eco,flow/eco.tcl)
+
+flow-route: $(FLOW_STAGE)/5_3_eco.odb
 
 # Fill, the final database and its views, then the GDS merged by the flow's KLayout script
-$(FLOW_STAGE)/6_final.odb: $(FLOW_STAGE)/5_2_routed.odb flow/finish.tcl
-	$(call flow_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_2_routed)
+$(FLOW_STAGE)/6_final.odb: $(FLOW_STAGE)/5_3_eco.odb flow/finish.tcl
+	$(call flow_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_3_eco)
 
 $(FLOW_STAGE)/6_final.gds: $(FLOW_STAGE)/6_final.odb
 	$(ORFS) RESULTS_DIR=$(FLOW_STAGE) OBJECTS_DIR=$(FLOW_STAGE)/objects LOG_DIR=$(FLOW_STAGE)/logs \
@@ -193,3 +197,14 @@ clock-report-fault: $(CLOCK_DATABASE) $(FLOW_BUILD)/libraries.tcl
 	  > $(TARGETS_BUILD)/clock_faults.log 2>&1; then echo "clock_report: passed a faulty database"; exit 1; fi
 	@grep "FAIL  apb_clk slow: port registers.*apb_prdata" $(TARGETS_BUILD)/clock_faults.log
 	@echo "clock_report: rejects the delayed port register"
+
+# Hand-off views of the final database: abstract, netlist and pin plan, then the parasitics and
+# the timing model of each corner in a session of its own, the GDS and the constraints
+FLOW_VIEWS = $(FLOW_STAGE)/views
+
+.PHONY: handoff
+handoff: $(FLOW_STAGE)/6_final.gds $(FLOW_BUILD)/libraries.tcl
+	$(call flow_run,handoff_slow,flow/handoff.tcl,FLOW_VIEWS=$(FLOW_VIEWS) FLOW_CORNER=slow)
+	$(call flow_run,handoff_fast,flow/handoff.tcl,FLOW_VIEWS=$(FLOW_VIEWS) FLOW_CORNER=fast)
+	cp $(FLOW_STAGE)/6_final.gds $(FLOW_VIEWS)/fmp.gds
+	cp constraints/fmp_func.sdc constraints/fmp_shift.sdc $(FLOW_VIEWS)/

@@ -1,0 +1,18 @@
+# Routed database fixes
+
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(FLOW_STAGE)/5_2_routed.odb
+set block [ord::get_db_block]
+
+# Rename each net that shares its name with an instance. A Verilog netlist cannot hold a wire
+# and a cell of one name, and earlier clock stages named some nets after the cells driving them.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+
+write_db $::env(FLOW_STAGE)/5_3_eco.odb
