@@ -10,6 +10,12 @@ cycle by cycle, with its macros, write buffer, bypasses, overflow CAM, request
 registers and one replay list. Both run at the smallest sizes at which the
 requests of the protocol collide.
 
+Note that the RTL has since split the lookup into three stages (read, compare
+and write) and orders misses and installs by the install count at each
+packet's last beat. The pipeline model still follows the two-stage lookup with
+installs ahead of misses, so the three-stage pipeline and the new order are
+covered by the testbench only, not by a model.
+
 Running the models
 ------------------
 

@@ -532,6 +532,33 @@ both clocks run at 100 MHz, ``scan_en`` is high, and ``test_mode`` forces the
 clock gates on and makes both reset synchronizers transparent. The resets are
 then controlled from their pins.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are built after placement repair, in two stages. Before the tree is
+built, each clock gate is cloned into one gate for every 16 registers that it
+clocks, each clone placed among its registers and sized to ``ICGx2``, and the
+17 macro clock pins are taken off the clock net. The tree builder then builds
+the ``core_clk`` and ``apb_clk`` trees to the registers and the gates, with
+``BUFx4`` to ``BUFx12`` buffers and the clock wires timed on M5, where they are
+routed.
+
+Each macro is then hung on the ``core_clk`` tree through a ``BUFx4`` of its own
+beside its clock pin. The buffer is fed from a nearby tree net that arrives
+early enough, and ``BUFx2`` delay stages between that net and the buffer take
+up the rest, until the macro's clock pin leads the mean register arrival by 40
+to 60 ps at SS. The lead covers part of the macros' hold time and gives their
+read paths the same margin.
+
+The constraints are then read again with the tree built, so that every port
+budget counts from the mean register arrival of this tree, and hold is repaired
+at both corners with a margin of 10 ps.
+
+The tree builder clocks each gate high in the tree and makes up the difference
+with buffers behind it. A gate's enable therefore loses the delay of the
+subtree behind the gate, which is the main timing problem after the tree. The
+clock tree trials are recorded in ``runs/``.
+
 Floorplan
 ---------
 

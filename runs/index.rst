@@ -65,4 +65,42 @@ slack is an estimate.
      - 9,804 um2 cells, 47.3% placed
      - 05-committed-rtl-cam8.rst
 
-``placed.png`` is the layout of run 05, drawn by ``scripts/layout_picture.py``.
+   * - 06, three-stage lookup
+     - setup repair
+     - -56.7 ps
+     - -1.06 ns
+     - not run
+     - not recorded
+     - not run
+     - 10,294 um2 cells
+     - 06-three-stage-lookup.rst
+   * - 07, clock tree trials on run 05
+     - clock tree
+     - -327 to -856 ps before repair
+     - not recorded
+     - -124 to -484 ps
+     - not run
+     - not run
+     - not recorded
+     - 07-clock-tree-trials.rst
+
+   * - 09, output registers at their pins
+     - setup repair
+     - -70.6 ps
+     - -41.1 ns
+     - not run
+     - not recorded
+     - not run
+     - not recorded
+     - 09-output-registers-at-pins.rst
+   * - 10, ordered issue and early hashes
+     - setup repair
+     - +0.1 ps
+     - 0
+     - not run
+     - not recorded
+     - not run
+     - 10,387 um2 cells
+     - 10-ordered-issue.rst
+
+``placed.png`` is the layout of run 10, drawn by ``scripts/layout_picture.py``.
