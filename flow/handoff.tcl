@@ -11,7 +11,7 @@ if {$::env(FLOW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/fmp.lef
   write_verilog $views/fmp.v
 
-  # List each pin with its edge, layer and centre
+  # List each pin with its edge, layer and centre; the supply pins are straps over the whole area
   set die [$block getDieArea]
   set plan [open $views/fmp_pins.csv w]
   puts $plan "pin,direction,edge,layer,x_um,y_um"
@@ -20,7 +20,8 @@ if {$::env(FLOW_CORNER) eq "slow"} {
       foreach box [$bpin getBoxes] {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set edge [expr {$x <= [$die xMin] + [dbu 1.0] ? "west" : $x >= [$die xMax] - [dbu 1.0] ? "east" :
+        set edge [expr {[$bterm getSigType] in {POWER GROUND} ? "area" :
+                        $x <= [$die xMin] + [dbu 1.0] ? "west" : $x >= [$die xMax] - [dbu 1.0] ? "east" :
                         $y <= [$die yMin] + [dbu 1.0] ? "south" : "north"}]
         puts $plan [format "%s,%s,%s,%s,%.3f,%.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
           $edge [[$box getTechLayer] getName] [um $x] [um $y]]
