@@ -547,7 +547,7 @@ Each macro is then hung on the ``core_clk`` tree through a ``BUFx4`` of its own
 beside its clock pin. The buffer is fed from a nearby tree net that arrives
 early enough, and ``BUFx2`` delay stages between that net and the buffer take
 up the rest, until the macro's clock pin leads the mean register arrival by 40
-to 60 ps at SS. The lead covers part of the macros' hold time and gives their
+to 60 ps at SS. This lead covers part of the macros' hold time and gives their
 read paths the same margin.
 
 The constraints are then read again with the tree built, so that every port

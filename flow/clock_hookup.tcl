@@ -142,7 +142,7 @@ proc settle {} {
 }
 settle
 
-# Add a stage for each 20 ps of surplus lead, or move to an earlier tap where the lead is short
+# Add a stage for each 20 ps of surplus lead, or move to an earlier tap where a lead is short
 for {set pass 1} {$pass <= 8} {incr pass} {
   set changed 0
   dict for {name record} $macros {
