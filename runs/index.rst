@@ -84,6 +84,15 @@ slack is an estimate.
      - not recorded
      - 07-clock-tree-trials.rst
 
+   * - 08, first full pass (RTL of run 05)
+     - GDS and sign-off
+     - -616 ps (extracted)
+     - -458 ns
+     - -35.5 ps at SS, -24.5 ps at FF
+     - 0 (global routing)
+     - 8 (router, M4 spacing)
+     - 11,448 um2 cells, 48.2%
+     - 08-first-full-pass.rst
    * - 09, output registers at their pins
      - setup repair
      - -70.6 ps
@@ -103,4 +112,5 @@ slack is an estimate.
      - 10,387 um2 cells
      - 10-ordered-issue.rst
 
-``placed.png`` is the layout of run 10, drawn by ``scripts/layout_picture.py``.
+``placed.png`` is the layout of run 10 and ``routed.png`` that of run 08, both drawn by
+``scripts/layout_picture.py``.

@@ -10,34 +10,51 @@ SystemVerilog for ASAP7 at 1.1 GHz (909 ps) with 17 SRAM macros. The specificati
 
 ![Placed base outline](runs/placed.png)
 
-The picture shows the placed base outline of run 05 (cell density in grey, buffer banks blue, key
+The picture shows the placed base outline of run 10 (cell density in grey, buffer banks blue, key
 macros red, state macros orange, descriptors green, staging purple, pins red on the edges).
 
 ## Status
 
-The design is **not signed off**. It has been taken through placement and setup repair only; clock
-trees, routing, GDS and the full sign-off run are not done yet. What is open is listed in
-`signoff/pending`.
+The design is **not signed off**. What is open is listed in `signoff/pending`. The RTL and the
+placement figures below are those of commit b39dafd (run 10). The clock tree, routing and the first
+whole sign-off run (run 08) were made on the earlier RTL of run 05, with the flow of commit 062480e.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, after placement | WNS no worse than -45 ps | -74.5 ps, TNS -49.3 ns, 1,147 endpoints (open) | run 05, commit of this README |
-| Setup, earlier placements | | -211.0 ps; -50.4 ps at `CAM_DEPTH` 16 | runs 02 and 04 |
+| Setup at SS, `func`, after placement | WNS no worse than -45 ps | +0.1 ps, TNS 0 | run 10 |
+| Setup, earlier placements | | -74.5 ps (run 05), -56.7 ps (run 06) | runs 05 and 06 |
 | Cells at first synthesis, `CAM_DEPTH` 16 | about 50,000 | 71,866 (13,020 flip-flops) | run 01 |
-| Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 64,079 (12,387 flip-flops, 36 clock gates) | run 05 |
-| Beats parked per cycle | 1.0 | 1.0 | bench run `workload`, commit of this README |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93% of 30, 90% of 20 | `make bench`, commit of this README |
+| Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) | run 10 |
+| Beats parked per cycle | 1.0 | 1.000 | bench run `workload`, commit 51195a8 |
+| Beats replayed per cycle | 1.0 | 0.999 (open) | bench run `workload`, commit 51195a8 |
+| Install to first replay beat | at most 9 cycles | 8 | bench run `workload`, commit 51195a8 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.86% of branches | `make bench`, commit 51195a8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `make bench`, commit 51195a8 |
 | Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate` |
-| Beats replayed per cycle | 1.0 | 0.989 (open) | bench run `workload` |
-| Install to first replay beat | at most 9 cycles | 7 | bench run `workload` |
-| SLVT share | at most 25% | 2.7% after placement repair | run 05 |
-| Outline | aspect 1.3, 48% | 257.5 x 334.8 um, 47.3% placed | run 05 |
-| Reduced outline | same width, 55% | 257.5 x 293.8 um planned (run 05); 53.8% placed at `CAM_DEPTH` 16 | runs 05 and 03 |
-| Static IR drop | 3% per rail | not run | |
-| Hold at FF, clock tree, routing, DRC, LVS | | not run | |
+| SLVT share | at most 25% | 2.1% after placement repair | run 10 |
+| Outline | aspect 1.3, 48% | die 259.2 x 337.0 um, 48.1% planned (reduced die 259.2 x 295.9 um) | run 10 |
+| Macro clock lead | 40 to 60 ps at SS | 40.2 to 58.6 ps after the tree (run 07 trial B); 12.7 to 110.8 ps on the final database with placement parasitics (open) | runs 07 and 08 |
+| Routed design, first full pass | routed GDS and a whole sign-off run | GDS written; 8 router violations (M4 spacing) left; rtl, electrical, slack and clocks fail; drop, routing rules and goals had not finished | run 08 |
+| Setup at SS after routing | 0 | -616 ps (clock-gate enables), 1,961 of 28,177 endpoints | run 08 |
+| Hold at SS and FF after routing | 0 | -35.5 ps at SS, -24.5 ps at FF | run 08 |
+| Port registers against the mean clock arrival | within 45.5 ps | 73.8 ps at SS, 383 of 2,475 over (open) | run 08 |
+| Static IR drop | 3% per rail | VDD 2.19% (15.3 mV); VSS not finished | run 08 |
+| Scan shift through every chain | every chain shifts | passes on the final netlist of run 08, fails on a cut chain | run 08 |
 
-No figure here rests on a routed layout. Timing figures use the fakeram macros' typical-only views
-with a 10% derate, so they are estimates.
+Timing figures use the fakeram macros' typical-only views with a 10% derate, so they are estimates.
+
+![Routed base outline](runs/routed.png)
+
+The second picture shows the routed base outline of run 08 (standard cells without fill).
+
+## RTL freeze
+
+The RTL is frozen at commit b39dafd. From here on an RTL change needs a reason from a report, a
+review or a failing test. The outline follows from the routed layout of run 08: 11,448 um2 of
+standard cells, 332 um2 of taps and 29,518 um2 of macros give a base die of 259.200 x 336.960 um
+(core 257.040 x 334.800 um, 48.0%) and a reduced die of 259.200 x 295.920 um, 41.04 um shorter
+(54.7%). The floorplan still computes the outline from the synthesized area, which gives the same
+figures for the frozen RTL (run 10).
 
 ## Tools
 
@@ -49,7 +66,7 @@ only, the Debian package `rumur`.
 
     make test
 
-This runs the lock, design and bench checks of `signoff` with the mutants, the four-state check in
+This runs the lock, design, bench and coverage checks of `signoff` with the mutants, the four-state check in
 Icarus, synthesis and the flow through placement with its constraint and layout checks, `signoff run
 --early` on the placed database, the floorplan and scan check, and that check's fault test. CI runs it
 through `.ci/run`. Other targets:
@@ -59,7 +76,10 @@ through `.ci/run`. Other targets:
 | `make model` | Model-checks the entry protocol and the lookup pipeline (outside CI) |
 | `make flow-repair` | Runs setup repair on the placed database |
 | `make flow-report` | Reports cells, Vt mix and the worst paths |
-| `make signoff` | Full sign-off (needs the routing stages, which are not written yet) |
+| `make flow-cts`, `make flow-route`, `make flow-final` | Clock trees, routing, fill, the final views and the GDS |
+| `make signoff` | Rebuilds everything to GDS and runs the whole sign-off |
+| `make bumps` | Writes the bump feed points of the drop analysis from the power grid |
+| `make scan-shift`, `make check-targets`, `make clock-report` | The project's own checks of the scan chains, the Vt mix, outline and pins, and the clock tree, each with a `-fault` target that must fail |
 
 ## Layout of the repository
 
@@ -67,11 +87,11 @@ through `.ci/run`. Other targets:
 |---|---|
 | `rtl/` | The RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
 | `tb/` | The top-level testbench, its reference model, and the model of `fakeram7_64x256` |
-| `tests/` | The four-state check and the floorplan check's faults |
+| `tests/` | The four-state check and the fault scripts of the project's own checks |
 | `model/` | The two Murphi models |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Synthesis settings and the flow's own stages |
-| `scripts/` | The floorplan and scan check, and the layout picture |
+| `scripts/` | The floorplan, target and clock checks, the scan shift simulation, the bump feed points and the layout picture |
 | `signoff/` | The sign-off configuration, the locked limits and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `doc/` | The specification, interface, integration notes, review tables and model notes |
