@@ -116,14 +116,14 @@ proc build_chain {record} {
   set index [dict get $record index]
   for {set stage 0} {[$block findInst macro_clock_stage_${index}_$stage] ne "NULL"} {incr stage} {
     odb::dbInst_destroy [$block findInst macro_clock_stage_${index}_$stage]
-    odb::dbNet_destroy [$block findNet macro_clock_stage_${index}_$stage]
+    odb::dbNet_destroy [$block findNet macro_clock_stage_${index}_${stage}_out]
   }
   set input [[$block findInst macro_clock_buffer_$index] findITerm A]
   $input disconnect
   set source [tap_net [dict get $record tap]]
   for {set stage 0} {$stage < [dict get $record stages]} {incr stage} {
     set cell [odb::dbInst_create $block $stage_master macro_clock_stage_${index}_$stage]
-    set net [odb::dbNet_create $block macro_clock_stage_${index}_$stage]
+    set net [odb::dbNet_create $block macro_clock_stage_${index}_${stage}_out]
     $net setSigType CLOCK
     $cell setLocation [dbu [dict get $record x]] [dbu [expr {[dict get $record y] + 0.27 * ($stage + 1)}]]
     $cell setPlacementStatus PLACED

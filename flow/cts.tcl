@@ -68,7 +68,7 @@ foreach gate $gates {
       continue
     }
     set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone_$index]
-    set net [odb::dbNet_create $block [$gate getName]_clone_$index]
+    set net [odb::dbNet_create $block [$gate getName]_clone_${index}_clock]
     $net setSigType CLOCK
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
