@@ -28,17 +28,6 @@ read_timing $::env(FLOW_SDC)
 set_flow_dont_use
 set spef $::env(FLOW_STAGE)/5_3_eco.spef
 
-# Extraction drops the router's patches from the database, so the routed wires are extracted in
-# a session of their own that writes only the parasitics, with the kit's rules. One set of rules
-# serves both corners.
-if {$::env(FLOW_ECO_STEP) in {extract extract_eco}} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  exit
-}
-read_spef $spef
-
 # Count the endpoints that miss setup and hold
 proc report_misses {} {
   foreach {check delay} {setup max hold min} {
@@ -48,12 +37,33 @@ proc report_misses {} {
   }
 }
 
+# Report the routed timing of both corners
+proc report_routed {} {
+  report_misses
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_tns -min
+}
+
+# Extraction drops the router's patches from the database, so the routed wires are extracted in
+# a session of their own that writes only the parasitics, with the kit's rules. One set of rules
+# serves both corners.
+if {$::env(FLOW_ECO_STEP) in {extract extract_eco}} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  if {$::env(FLOW_ECO_STEP) eq "extract_eco"} {
+    read_spef $spef
+    puts "eco: routed timing after the hold repair"
+    report_routed
+  }
+  exit
+}
+read_spef $spef
+
 puts "eco: routed timing before the swaps"
-report_misses
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_tns -min
+report_routed
 
 # A swap marks the cell's nets for the global router, which must be started for that. The
 # marked nets keep their detailed routes, so the global router is not run again.
@@ -146,7 +156,7 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   }
   puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] hold buffers, [dict size $touched] nets routed again"
   global_route -end_incremental
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_layers -signal M2-M7 -clock M6-M7
   detailed_route -output_drc $::env(FLOW_STAGE)/reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -163,11 +173,7 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
 } else {
   read_spef $spef
   puts "eco: routed timing after the swaps"
-  report_misses
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_tns -min
+  report_routed
 }
 
 write_db $::env(FLOW_STAGE)/5_3_eco.odb

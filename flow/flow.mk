@@ -126,10 +126,12 @@ $(FLOW_STAGE)/5_2_routed.odb: $(FLOW_STAGE)/5_1_global.odb flow/route_detail.tcl
 	@mkdir -p $(FLOW_STAGE)/reports
 	$(call flow_run,5_2_routed,flow/route_detail.tcl)
 
-# Scripted fixes on the routed database
+# Scripted fixes on the routed database: extract it, swap Vt on the setup paths and repair hold,
+# which routes the new buffers' nets again, then extract the result and report its timing
 $(FLOW_STAGE)/5_3_eco.odb: $(FLOW_STAGE)/5_2_routed.odb flow/eco.tcl
 	$(call flow_run,5_3_extract,flow/eco.tcl,FLOW_ECO_STEP=extract)
-	$(call flow_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair)
+	$(call flow_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=1)
+	$(call flow_run,5_3_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco)
 
 flow-route: $(FLOW_STAGE)/5_3_eco.odb
 
