@@ -861,7 +861,9 @@ Clock trees
 
 The trees are built after placement repair, in three stages: the trees
 themselves, the hookup of the clock gates and the macros, and the repair after
-the trees. Clock wires are timed on M5, where they are routed.
+the trees. Clock wires are timed with the resistance and capacitance of M5
+while the trees are built, and routed on M6 and M7, whose lower resistance makes
+the routed trees slightly faster than estimated.
 
 Before the trees are built, the 17 macro clock pins are taken off the clock
 net, and every clock gate is cloned. The registers of each gate are split into
@@ -926,12 +928,22 @@ extracted parasitics.
 Routing and the routed fix stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a layer
-adjustment of 0.25, and repairs slew and hold at both corners with its own
-parasitics. The hold margin of 20 ps covers the difference between global-route
-and extracted timing. On run 12, an endpoint's extracted hold slack came out
-below its global-route figure by up to 21 ps at FF on 99% of the endpoints, and
-by up to 16 ps at SS on 95% of them.
+Global routing uses M2 to M7 for signals and M6 and M7 for clocks. Its
+capacity is reduced by a quarter on M2 to M4 and by a tenth on M5 to M7. The
+macros block M1 to M4, and M6 is the only horizontal layer that crosses them.
+When clocks could use M4 to M7 and every layer was reduced by a quarter (run
+19), the router took clock nets around the state macros, and 1,294 registers
+were clocked 40 to 117 ps later than the tree had been balanced for. One leaf
+net ran 140 um for a span of 66 um. On M6 and M7 the clock wires run straight
+over the macros, with about 40% less resistance than on M4 and M5. On the same
+database, global-route setup slack went from -231.3 to -75.2 ps and hold from
+-74.7 to +1.4 ps (run 20).
+
+Global routing then repairs slew, setup with a margin of 5 ps, and hold at both
+corners with its own parasitics. Hold is repaired without margin, because a
+margin of 20 ps put 7,581 endpoints in reach and the repair did not end in ten
+minutes. The hold misses that the routed wires show are repaired in the fix
+stage.
 
 Detailed routing follows its guides, and the router's antenna check runs on
 the result. The routed fix stage renames any net that shares a cell's name,
@@ -942,13 +954,14 @@ on the worst path to each endpoint that misses setup by less than 120 ps, in
 two rounds and on at most 5% of the instances, taps included. The twins have
 the same footprint and pins, so every wire stays valid.
 
-With ``FLOW_ECO_HOLD=1`` the fix stage then repairs hold in an ECO round. Every
+The fix stage then repairs hold in an ECO round, with a margin of 5 ps. Every
 existing cell is locked while the hold buffers are legalized, the wires of each
 net that reaches a new cell are destroyed, global routing ends incrementally,
-and the detailed router routes those nets. The database must then be extracted
-again. An earlier hold repair on the routed database of run 08 let
-legalization move the cells of 1,054 nets and kept their wires, and the detailed
-router then routed every net of the design again.
+and the detailed router routes those nets. A third session extracts the result
+again and reports its timing at both corners. An earlier hold repair on the
+routed database of run 08 let legalization move the cells of 1,054 nets and
+kept their wires, and the detailed router then routed every net of the design
+again.
 
 Floorplan
 ---------

@@ -200,6 +200,15 @@ derate, so every slack is an estimate.
      - not run
      - 39,354 um2 at synthesis, macros included
      - 19-registered-buffer-match.rst
+   * - 20, clock on M6 and M7 (run 19's tree database)
+     - fix stage (build lost before its last extraction)
+     - -17.84 ps (global route), -96.14 ps (extracted, before the fix stage)
+     - -0.137 ns, -18.05 ns
+     - +2.30 ps at global route, -35.49 ps extracted
+     - 0
+     - 0 router violations
+     - not read
+     - 20-clock-on-upper-layers.rst
 
 ``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 11 (run 12 is the same), both drawn by
 ``scripts/layout_picture.py``.
