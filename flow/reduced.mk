@@ -90,7 +90,8 @@ $(REDUCED_STAGE)/5_2_routed.odb: $(REDUCED_STAGE)/5_1_global.odb flow/route_deta
 
 $(REDUCED_STAGE)/5_3_eco.odb: $(REDUCED_STAGE)/5_2_routed.odb flow/eco.tcl
 	$(call reduced_run,5_3_extract,flow/eco.tcl,FLOW_ECO_STEP=extract)
-	$(call reduced_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair)
+	$(call reduced_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=1)
+	$(call reduced_run,5_3_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco)
 
 flow-reduced-route: $(REDUCED_STAGE)/5_3_eco.odb
 
