@@ -521,11 +521,14 @@ cycle. The park beat of that channel enters the hold, a replay read of the
 oldest beat's bank is refused and retried in a later cycle, and the oldest
 beat is written. A claim leaves the number of held beats unchanged. In a full
 hold the entering beat loads the entry of the beat being written, because that
-write is certain. A claim waits only while the park writer writes the oldest
-beat's own bank, which the allocator avoids. A beat is therefore written by
-the ninth cycle after it becomes the oldest, and leaves a hold of three within
-about three times that. In the sustained workload no beat waits eight cycles,
-and no claim is made.
+write is certain. A claim waits while the park writer writes the oldest
+beat's own bank. The allocator offers a cell in that bank only when no clear
+cell is prefetched, and the claim then waits for the beats of each such cell,
+two cycles for a 64-byte cell. A beat is therefore written in the first cycle
+after its eighth as the oldest in which the park writer does not write its
+bank. While the receiver takes cells only in that bank, for example because
+every free cell lies there, the beat waits as long as that stream. In the
+sustained workload no beat waits eight cycles, and no claim is made.
 
 Such a stream also never empties the hold, because every claim puts another
 beat into it. An upcall read therefore waits only while a beat of its own row
@@ -1414,11 +1417,15 @@ The clock lead therefore buys 40 to 60 ps on the read paths and most of the macr
 hold, and costs the same on the short register-to-macro paths.
 
 The merge loop is the lookup's W stage. It starts at the registers that C
-loads and at the write buffer, and it ends at the address and data pins of the
-state macros, at the write buffer and at the register of the previous cycle's
-write, which the next operation's W reads. It therefore has the register to
-macro input budget above. The key compare left the loop for C, which has the
-macro output to register budget.
+loads, at the registered matches and at the write buffer. It ends at the
+address and data pins of the state macros, at the write buffer, and at the
+registers of the previous cycle's write and of the matches, which the next
+operation's W reads. It therefore has the register to macro input budget
+above. The set compares of the matches start at registers and run beside W,
+so only the buffer's load and drain selects follow W's decision into a match
+register, through one small multiplexer, as they follow it into the buffer's
+valid bits. The key compare left the loop for C, which has the macro output to
+register budget.
 
 .. list-table:: Lookup stages at SS
    :header-rows: 1
@@ -1432,7 +1439,8 @@ macro output to register budget.
        (30), key compare of 120 bits in both ways (130), register setup (20)
      - 220 of 682
    * - W
-     - State word select from the buffer, the previous write or the register,
+     - State word select by the registered matches from the buffer, the
+       previous write or the register,
        hit and way choice, entry update, write data and address select, wire
        and fan-out to the macro and buffer inputs
      - 767
