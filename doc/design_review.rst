@@ -338,6 +338,83 @@ on the former RTL and passes on the fixed one.
      - Rewritten for the registered enables and the new tree.
      - Runs 15 to 17
 
+Fourth review
+-------------
+
+Three changes of the RTL after the third review were reviewed under the same
+rules, in the same three passes: the registered matches of the lookup's W
+stage, the claim of a held park beat after eight cycles, and the cells kept
+from reallocation while an upcall copy still has to read them. Each case was
+worked through the plan and then through the RTL. Where a case needed a
+simulation, the bench was run with a monitor bound into the design that counts
+the events in question, and with one added case that is not part of the bench.
+
+No fault was found in the registered matches. Misses on one key one and two
+cycles apart, a buffered entry that W updates in the cycle in which it drains,
+a new entry followed by a miss on its set, and closes and installs that read
+one state macro while the other drains all give the selects of the address
+compare that they replace. The assertions that compare both are active in the
+bench, and none fired in the eight bench runs of this review at seed 1
+(workload, one_way, write_buffer, cam, upcall_reuse, held_beat, stress and
+core_reset). The monitor saw W take words
+from the buffer and from a drain of the previous cycle, and a buffered entry
+updated in the cycle of its drain, in bench runs one_way, upcall_reuse and
+workload. It saw W correct its compare for an entry created one cycle ahead in
+upcall_reuse and held_beat. The set compares of the matches start at registers
+and run beside W, so only the buffer's load and drain selects follow W's
+decision into them, and the plan's merge loop now names them. None of the
+three changes gives ``replay_tready`` a load, so it still reaches the 17
+flip-flops of the output stage, and the claim reaches the bank grants from
+registers. These budgets were judged from the RTL and the placement of run 19,
+because no routed layout of this RTL exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The oldest held beat lies in bank X. In its ninth cycle as the oldest,
+       when it would claim its channel, the park writer writes the first beat
+       of a 64-byte cell in bank X, which the allocator offered because no
+       clear cell was prefetched. The claim waits while bank X is written, so
+       the beat is written in its eleventh cycle as the oldest, not by the
+       ninth as the plan said. While the receiver takes cells only in bank X,
+       the beat waits as long as that stream.
+     - Minor
+     - None in the RTL. The interface already states the rule, a write in the
+       next cycle in which the park writer does not write the beat's bank.
+       The plan now says that a claim waits for each cell of its bank that the
+       allocator offers without a clear cell, and that a stream into that bank
+       alone holds the beat.
+     - Bench run held_beat reaches the case (10 cycles in which a due claim
+       waited, at most 2 in a row, at seed 1), but checks only the upcall
+       latency. The stream into one bank is Open
+   * - 2
+     - Eight new keys of 128 bytes arrive back to back, each installed three
+       cycles after its last beat, and 64-byte packets of a parked key stream
+       behind them. The rounds free the keys' 16 cells while their copies
+       still wait, and the kept cells fill five to seven of the eight prefetch
+       slots while the others are being refilled. Three cell starts of the
+       stream then find no cell offered, and their packets are dropped and
+       counted in ``DROP_NO_CELL`` with 1,010 to 1,012 cells free. The
+       interface allows that drop only when a cell start finds no free cell.
+       The first beat of every replayed packet is that of a parked packet, so
+       the data errors that the bench model then reports in the added case
+       come from the drops.
+     - Minor
+     - Open in the RTL. Kept cells must not hold the prefetch slots that the
+       offer draws on, for example by setting them aside in registers of their
+       own, at most 16, until their copies are done.
+     - Open. Bench run upcall_reuse installs one key in each case, and at
+       most two prefetch slots then held kept cells. The added case failed
+       in the same way at seed 2 and with seven keys installed, and passed
+       with six
+
 Model findings
 --------------
 

@@ -725,9 +725,11 @@ offers none of these cells, which stay in their prefetch slots until the copy
 is done. The cells come from registers, and their match against the eight
 prefetched cells lies beside the bank masks ahead of the offer register. If
 every prefetched cell waited for a copy, a cell start would find no cell and
-its packet would be dropped as for no free cell. That takes at least four new
-keys of two cells each, all installed right after their lookups while their
-copies still wait, and the bench has not produced it.
+its packet would be dropped as for no free cell, although the free lists
+still hold cells. That takes at least four new keys of two cells each, all
+installed right after their lookups while their copies still wait. The fourth
+design review produced it, and the RTL does not yet avoid it (see
+:doc:`design_review`).
 
 Aging
 -----
