@@ -64,7 +64,7 @@
       "+test=workload +seed=4",
       "+test=workload +seed=5",
       "+test=core_reset +seed=1",
-      "+test=apb_reset +seed=1",
+      "+test=apb_reset,scan_order +seed=1",
       "+test=multicell,install_timing,upcall_reuse +seed=1",
       "+test=one_way,cam,write_buffer +seed=1",
       "+test=round_end,restart,drained_hold +seed=1",

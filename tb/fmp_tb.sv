@@ -236,6 +236,11 @@ module fmp_tb;
   bit           hold_markers;
   bench_packet  held_markers[$];
 
+  // Arrivals of one key kept from the model until a test knows which of them were dropped
+  flow_rule     deferred_rule;
+  bench_packet  deferred_arrivals[$];
+  longint       deferred_cycles[$];
+
   // Throughput windows
   bit           window_on;
   longint       window_start;
@@ -404,7 +409,13 @@ module fmp_tb;
     if (packet.carried && rule != null) begin
       rule.in_flight--;
     end
-    if (!packet.lost) begin
+    if (packet.lost) begin
+      return;
+    end
+    if (deferred_rule != null && packet.key == deferred_rule.key) begin
+      deferred_arrivals.push_back(packet);
+      deferred_cycles.push_back(cycle);
+    end else begin
       model.arrival(packet);
     end
   endfunction
@@ -3401,6 +3412,236 @@ module fmp_tb;
     end_checks();
   endtask
 
+  // A set of the given parity that none of the marked sets uses, then marked
+  function automatic logic [7:0] spare_set(bit parity, ref bit used[256]);
+    logic [7:0] set;
+    set = 8'($urandom);
+    while (used[set] || ^set != parity) begin
+      set = 8'($urandom);
+    end
+    used[set] = 1'b1;
+    return set;
+  endfunction
+
+  // A new key at two sets of its own
+  function automatic flow_rule spare_rule(ref bit used[256]);
+    logic [7:0] set0;
+    logic [7:0] set1;
+    bit parity;
+    parity = 1'($urandom);
+    set0 = spare_set(parity, used);
+    set1 = spare_set(parity, used);
+    return rule_with_sets(set0, set1);
+  endfunction
+
+  // Flagged one-beat packets of a key on the miss port while streaming is set
+  task automatic stream_flagged(input flow_rule rule);
+    while (streaming) begin
+      @(negedge clk);
+      while (miss_queue.size() < 3) begin
+        send(make_packet(rule, $urandom_range(32, 1)));
+      end
+    end
+  endtask
+
+  // Wait until a key's drained message has come
+  task automatic wait_drained(input flow_rule rule, input int limit);
+    int waited;
+    waited = 0;
+    while (!model.entry(rule.key).drained_after_event && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      bench_error($sformatf("no drained for key %0d after %0d cycles", rule.index, limit));
+    end
+  endtask
+
+  // One scan finds, in one set, an expired DRAINED entry in way 1 and a QUEUED entry in way 0 that
+  // only the scan starts, with one list free. A new key whose only room is the expired entry's way
+  // streams flagged packets. If the scan frees first, that key's next lookup takes the last list
+  // ahead of the scan's second look at the set, and its round replays first. If the start went
+  // first, the queued key would hold the list and replay first.
+  task automatic test_scan_order();
+    flow_rule blockers[$];
+    flow_rule holders[$];
+    flow_rule waiting[$];
+    flow_rule expired;
+    flow_rule queued;
+    flow_rule stream;
+    bit used[256];
+    logic [7:0] way0_full;
+    logic [7:0] way1_full;
+    logic [7:0] shared;
+    logic [31:0] data;
+    longint table_full_before;
+    longint table_full;
+    longint previous;
+    longint drained_at;
+    longint list_free_at;
+    longint opened_at;
+    bit exercised;
+    int dropped;
+    int waited;
+    start_test("scan_order");
+    empty_table();
+    watchdog_deadline = cycle + 80000;
+    apb_write(REG_CONTROL, 32'd0);
+    write_limit(REG_AGE_TICK, 32'd4096, 32'd4096, "AGE_TICK");
+    apb_write(REG_DRAINED_HOLDOFF, 32'd0);
+
+    // Pick three sets of one parity
+    foreach (used[i]) begin
+      used[i] = 1'b0;
+    end
+    way0_full = spare_set(1'($urandom), used);
+    way1_full = spare_set(^way0_full, used);
+    shared = spare_set(^way0_full, used);
+    note($sformatf("way 0 of set %h and way 1 of set %h full, the CAM full, set %h shared", way0_full, way1_full,
+                   shared));
+    park_keys_at(way0_full, way1_full, 2 + CAM_ENTRIES, blockers);
+
+    // Leave a DRAINED entry in way 1 of the shared set
+    note("expired entry drained in way 1");
+    expired = rule_with_sets(way0_full, shared);
+    send(make_packet(expired, 64));
+    wait_upcall(expired, 2000);
+    install_now(expired, expired.action, 1'b1);
+    wait_active(expired, 2000);
+    wait_idle(3000);
+    model.settle(expired.key);
+    drained_at = cycle;
+
+    // Park the key for way 0 of the shared set
+    queued = rule_with_sets(shared, way1_full);
+    send(make_packet(queued, 64));
+    wait_upcall(queued, 2000);
+
+    // Park four keys to hold the lists and four to wait in the queue of four. The first holder
+    // and the last waiting key have one beat each, so one list frees with the others still held.
+    note("four lists held and four starts queued");
+    for (int i = 0; i < 4; i++) begin
+      holders.push_back(spare_rule(used));
+      waiting.push_back(spare_rule(used));
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < (i == 0 ? 1 : 12); j++) begin
+        send(make_packet(holders[i], i == 0 ? 32 : 64));
+      end
+      wait_upcall(holders[i], 3000);
+      for (int j = 0; j < (i == 3 ? 1 : 20); j++) begin
+        send(make_packet(waiting[i], i == 3 ? 32 : 64));
+      end
+      wait_upcall(waiting[i], 3000);
+    end
+    wait_miss_idle(3000);
+
+    // Install them with replay_tready low, then the shared set's way-0 key, which finds the queue full
+    replay_ready_percent = 0;
+    foreach (holders[i]) begin
+      install_now(holders[i], holders[i].action, 1'b1);
+    end
+    wait_cycles(40);
+    foreach (waiting[i]) begin
+      install_now(waiting[i], waiting[i].action, 1'b1);
+    end
+    wait_cycles(40);
+    install_now(queued, queued.action, 1'b1);
+    wait_miss_idle(2000);
+
+    // Let a tick pass since the drain, so that the hold-off of zero has passed
+    if (cycle < drained_at + 4096 + 100) begin
+      wait_cycles(int'(drained_at + 4096 + 100 - cycle));
+    end
+
+    // Stream flagged packets of a key whose only room is the expired entry's way
+    note("flagged packets of a key with no room stream");
+    stream = pending_rule_at(way0_full, shared);
+    apb_read(REG_COUNTERS + 12'(4 * COUNTER_DROP_TABLE_FULL), data);
+    table_full_before = data;
+    deferred_rule = stream;
+    deferred_arrivals.delete();
+    deferred_cycles.delete();
+    streaming = 1'b1;
+    fork
+      stream_flagged(stream);
+    join_none
+    wait_cycles(100);
+
+    // Free the first list, enable aging once the first queued start has the list, and hold the
+    // other lists again when the last queued round has ended
+    note("one list freed with aging enabled");
+    replay_ready_percent = 100;
+    wait_drained(holders[0], 1000);
+    apb_write(REG_CONTROL, 32'd1);
+    exercised = !model.entry(waiting[3].key).drained_after_event;
+    wait_drained(waiting[3], 2000);
+    replay_ready_percent = 0;
+    list_free_at = cycle;
+
+    // Wait for the scan to reach the shared set: the stream stops being dropped
+    previous = -1;
+    table_full = table_full_before;
+    waited = 0;
+    while (table_full != previous && waited < 8000) begin
+      previous = table_full;
+      wait_cycles(200);
+      waited += 200;
+      apb_read(REG_COUNTERS + 12'(4 * COUNTER_DROP_TABLE_FULL), data);
+      table_full = data;
+    end
+    streaming = 1'b0;
+    wait_miss_idle(2000);
+    wait_cycles(20);
+    apb_read(REG_COUNTERS + 12'(4 * COUNTER_DROP_TABLE_FULL), data);
+    table_full = data;
+    dropped = int'(table_full - table_full_before);
+    note($sformatf("%0d of %0d streamed packets dropped for a full table", dropped, deferred_arrivals.size()));
+    if (dropped >= deferred_arrivals.size()) begin
+      bench_error("the expired entry was never freed while its set's queued start waited");
+      exercised = 1'b0;
+    end
+
+    // Hand the stream to the model: the packets up to the free found the table full
+    opened_at = 0;
+    foreach (deferred_arrivals[i]) begin
+      if (i < dropped) begin
+        deferred_arrivals[i].drop = DROP_TABLE_FULL;
+      end else if (i == dropped) begin
+        opened_at = deferred_cycles[i];
+      end
+    end
+    deferred_rule = null;
+    foreach (deferred_arrivals[i]) begin
+      model.arrival(deferred_arrivals[i]);
+    end
+    deferred_arrivals.delete();
+    deferred_cycles.delete();
+    note($sformatf("last list free at %0d, the streamed key's entry opened at %0d", list_free_at, opened_at));
+    if (opened_at != 0 && opened_at < list_free_at) begin
+      note("the scan freed the entry before a list was free, so the order was not exercised");
+      exercised = 1'b0;
+    end else if (!exercised) begin
+      note("aging was enabled after the list was free, so the order was not exercised");
+    end
+
+    // Replay everything and compare the first beats of the two keys
+    replay_ready_percent = 100;
+    wait_active(stream, 6000);
+    wait_active(queued, 6000);
+    note($sformatf("first replay beat of the streamed key at %0d, of the queued key at %0d",
+                   stream.first_replay_cycle, queued.first_replay_cycle));
+    if (exercised && queued.first_replay_cycle < stream.first_replay_cycle) begin
+      bench_error("the queued start went ahead of the free in the other way of its set");
+    end
+
+    // Install what is parked and free every entry
+    drain_parked();
+    wait_idle(6000);
+    age_out_all();
+    end_checks();
+  endtask
+
   // Random lengths, gaps and readies on every port with all the rules moving
   task automatic test_stress();
     start_test("stress");
@@ -3444,6 +3685,7 @@ module fmp_tb;
       "cam":          test_cam();
       "upcall_reuse": test_upcall_reuse();
       "held_beat":    test_held_beat();
+      "scan_order":   test_scan_order();
       default: begin
         bench_error($sformatf("unknown test %s", name));
       end
@@ -3511,6 +3753,7 @@ module fmp_tb;
     new_keys_in_flight = 0;
     last_marker_due = 0;
     hold_markers = 1'b0;
+    deferred_rule = null;
     window_on = 1'b0;
     window_start = 0;
     window_end = 0;
