@@ -587,6 +587,13 @@ Requests that meet
        lost and the install opens a new entry answered at once with count 0.
        If the install comes first, the entry is no longer ``PARKED`` and is not
        freed.
+   * - An aging free and the start of a ``QUEUED`` entry in the other way of
+       one set
+     - The free comes first. The queued round starts at the scan's second
+       look at the set, and only if a list is still free then. A round that a
+       lookup starts in between, for example that of a new key that takes the
+       freed way, takes the list first, and the queued entry waits for a later
+       scan.
    * - Two lookups of one key, two cycles apart
      - The second sees the first's update and the packets are linked in
        arrival order.

@@ -742,6 +742,9 @@ older than ``DRAINED_HOLDOFF`` ticks, is freed. A ``QUEUED`` entry that the scan
 finds with a list free gets a queued start, whether aging is enabled or not,
 and the scan runs in both cases. A scan acts on one word of its set, and when
 it frees one word and the other also needs action, the set is scanned again.
+When one word is to be freed and the other is a ``QUEUED`` entry that could
+start, the free comes first. The second scan of the set posts the start only
+if a list is still free then, so a lookup that issues in between can take it.
 
 Because the age is kept modulo 64, a scan must visit an entry within
 ``63 - L`` ticks of its passing a limit ``L``, as :doc:`interface` states for
