@@ -36,7 +36,7 @@ stand-in for the base's final database, through its clock trees, and its sign-of
 | Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`, commit a8de853 |
 | Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`, commit a8de853 |
 | Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; the survivor lets the aging scan take a waiting round start ahead of a free in the other way of the same set, and no test yet holds such a start without a free list while the other way's entry is due to be freed | `make bench`, commit a8de853 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` (lock, design, bench, coverage and mutants), commit a5d0222 with the RTL of commit a8de853 |
 | Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate`, commit a8de853 |
 | SLVT share | at most 25% | 7.4% of 86,694 standard cells on the routed database, after the fix stage's swaps | run 11 |
 | Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.4% of the core covered after routing the frozen RTL | run 11 |
