@@ -13,7 +13,7 @@ define reduced_run
 	$(check_threads)
 	@mkdir -p $(REDUCED_STAGE)/logs
 	@echo "flow: $(1) (reduced)"
-	@bash -o pipefail -c '$(REDUCED_ENV) $(3) $(OPENROAD) $(2) 2>&1 | tee $(REDUCED_STAGE)/logs/$(1).log'
+	@bash -o pipefail -c '$(REDUCED_ENV) FLOW_LOG=$(REDUCED_STAGE)/logs/$(1).log $(3) $(OPENROAD) $(2) 2>&1 | tee $(REDUCED_STAGE)/logs/$(1).log'
 endef
 
 .PHONY: flow-reduced-floorplan flow-reduced-place flow-reduced-repair flow-reduced-cts flow-reduced-route \
@@ -90,8 +90,8 @@ $(REDUCED_STAGE)/5_2_routed.odb: $(REDUCED_STAGE)/5_1_global.odb flow/route_deta
 
 $(REDUCED_STAGE)/5_3_eco.odb: $(REDUCED_STAGE)/5_2_routed.odb flow/eco.tcl
 	$(call reduced_run,5_3_extract,flow/eco.tcl,FLOW_ECO_STEP=extract)
-	$(call reduced_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=1)
-	$(call reduced_run,5_3_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco)
+	$(call reduced_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=$(FLOW_ECO_HOLD))
+	$(if $(filter 1,$(FLOW_ECO_HOLD)),$(call reduced_run,5_3_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco))
 
 flow-reduced-route: $(REDUCED_STAGE)/5_3_eco.odb
 
