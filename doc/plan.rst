@@ -963,18 +963,16 @@ two rounds and on at most 5% of the instances, taps included. The twins have
 the same footprint and pins, so every wire stays valid.
 
 The fix stage then repairs hold in an ECO round, with a margin of 5 ps. Every
-existing cell is locked while the hold buffers are legalized. The wires of each
-net that reaches a new cell are destroyed, and so are those of every net of a
-cell within 1 um of a new cell in its row or in the rows beside it, because a
-new cell can take the access points of its neighbours' pins. The detailed
-router otherwise stops on such a pin (DRT-1231), as it did on run 21 at the
-scan enable of a miss receiver register. Global routing then ends
-incrementally, and the detailed router routes those nets. If it still stops on
-a pin without an access point, that pin's net is unrouted too and routing
-starts again, at most five times. A third session extracts the result again and
-reports its timing at both corners. An earlier hold repair on the routed
-database of run 08 let legalization move the cells of 1,054 nets and kept their
-wires, and the detailed router then routed every net of the design again.
+existing cell is locked while the hold buffers are legalized, so that the
+guides of the other nets stay valid. Global routing ends incrementally with
+guides for the new nets, every wire is then destroyed, and the detailed router
+routes the whole design again along the guides. On run 21 the router first kept
+the untouched wires. It stopped on a pin whose access a new buffer had taken
+(DRT-1231), and with the wires beside each new buffer destroyed too it ended
+with 8,085 violations that it could not clear. Routed again whole, the same
+database came out clean in 54 minutes at 4 threads (run 22). A third session
+extracts the result and reports its timing at both corners. You can leave the
+hold round out with FLOW_ECO_HOLD=0.
 
 Floorplan
 ---------

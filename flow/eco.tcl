@@ -113,11 +113,8 @@ foreach round {1 2} {
   set limit [expr {$limit - [swap_round 120 $limit]}]
 }
 
-# Repair hold in an ECO round when asked to (FLOW_ECO_HOLD=1). The hold repair tried on run 08
-# let legalization move 1,054 nets' cells and routed without destroying the changed nets' wires,
-# and the detailed router then routed the whole design again. Here every existing cell is locked
-# while the new buffers are legalized, the wires of each net whose pins changed are destroyed,
-# and global routing ends incrementally, so that the detailed router routes only those nets.
+# Repair hold in an ECO round when asked to (FLOW_ECO_HOLD=1). Every existing cell is locked
+# while the new buffers are legalized, so that the guides of the other nets stay valid.
 if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -136,86 +133,22 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
     $inst setPlacementStatus PLACED
   }
 
-  # Destroy the wires of every net that reaches a new cell, and of every net of a cell beside
-  # one. A new cell can take the access points of its neighbours' pins, and the detailed router
-  # then stops on such a pin (DRT-1231) although its net was not touched.
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set gap [dbu 1.0]
-  set touched [dict create]
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set cells [list $inst]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      foreach entry [dict get $rows $y] {
-        lassign $entry low high cell
-        if {$high >= [$box xMin] - $gap && $low <= [$box xMax] + $gap && $cell ne $inst
-            && ![[$cell getMaster] isBlock]} {
-          lappend cells $cell
-          incr neighbours
-        }
-      }
-    }
-    foreach cell $cells {
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] hold buffers beside $neighbours cells, [dict size $touched] nets routed again"
+  # Route the new buffers' nets globally, then destroy every wire and route the whole design
+  # again along the guides. Run 21 kept the untouched wires, and the detailed router first
+  # stopped on a pin whose access a new buffer had taken (DRT-1231). With the wires beside each
+  # new buffer destroyed too, it ended with 8,085 violations that it could not clear, 3,598
+  # of them within 20 um of the west edge. Routed again whole, the design came out clean.
   global_route -end_incremental
-  set_routing_layers -signal M2-M7 -clock M6-M7
-
-  # Route again after each stop on a pin without an access point, with that pin's net unrouted.
-  # The router names the pin only in its log.
-  set attempt 1
-  while {[catch {detailed_route -output_drc $::env(FLOW_STAGE)/reports/5_3_route_drc.rpt \
-      -droute_end_iter 64 -verbose 1} message]} {
-    set log [open $::env(FLOW_LOG)]
-    set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-    close $log
-    set destroyed 0
-    foreach {line pin} $found {
-      set split [string last / $pin]
-      set name [string range $pin 0 $split-1]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $name]]
-      }
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set net [[$inst findITerm [string range $pin $split+1 end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
-    if {!$destroyed || $attempt >= 5} {
-      error "eco: detailed routing stopped: $message"
-    }
-    puts "eco: detailed routing stopped on a pin without an access point, $destroyed more nets unrouted"
-    incr attempt
   }
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] hold buffers, $destroyed nets routed again"
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  detailed_route -output_drc $::env(FLOW_STAGE)/reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # Count the SLVT cells, then read the extracted wires again, since a swap changes the pins' load

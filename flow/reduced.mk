@@ -13,7 +13,7 @@ define reduced_run
 	$(check_threads)
 	@mkdir -p $(REDUCED_STAGE)/logs
 	@echo "flow: $(1) (reduced)"
-	@bash -o pipefail -c '$(REDUCED_ENV) FLOW_LOG=$(REDUCED_STAGE)/logs/$(1).log $(3) $(OPENROAD) $(2) 2>&1 | tee $(REDUCED_STAGE)/logs/$(1).log'
+	@bash -o pipefail -c '$(REDUCED_ENV) $(3) $(OPENROAD) $(2) 2>&1 | tee $(REDUCED_STAGE)/logs/$(1).log'
 endef
 
 .PHONY: flow-reduced-floorplan flow-reduced-place flow-reduced-repair flow-reduced-cts flow-reduced-route \

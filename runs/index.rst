@@ -209,6 +209,24 @@ derate, so every slack is an estimate.
      - 0 router violations
      - not read
      - 20-clock-on-upper-layers.rst
+   * - 21, from synthesis with the clock on M6 and M7
+     - GDS and whole sign-off
+     - -9.2 ps (sign-off, SS), -58.3 ps at the replay outputs
+     - -34.9 ps, -3.56 ns at the outputs
+     - -18.9 ps at SS, -30.4 ps at FF (sign-off)
+     - 0
+     - 0 router violations, ``drc`` passed
+     - 48.8% of the core covered
+     - 21-routed-from-synthesis.rst
+   * - 22, hold round with the design routed again (run 21's database)
+     - fix stage, separate session
+     - -91.71 ps (flow's extraction)
+     - -11.25 ns
+     - -4.53 ps (26 endpoints)
+     - 0
+     - 0 router violations
+     - not read
+     - 22-hold-round-rerouted-whole.rst
 
-``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 11 (run 12 is the same), both drawn by
+``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 21, both drawn by
 ``scripts/layout_picture.py``.

@@ -8,56 +8,62 @@ and returns a drained message that lets the pipeline activate the rule. The bloc
 SystemVerilog for ASAP7 at 1.1 GHz (909 ps) with 17 SRAM macros. The specification is in `doc/`
 (start with `doc/plan.rst` and `doc/interface.rst`).
 
-![Placed base outline](runs/placed.png)
+![Routed base outline](runs/routed.png)
 
-The picture shows the base outline of run 19 after the clock trees (cell density in grey, buffer banks blue, key
-macros red, state macros orange, descriptors green, staging purple, pins red on the edges).
+The picture shows the routed base outline of run 21 (standard-cell density in grey without fill, buffer
+banks blue, key macros red, state macros orange, descriptors green, staging purple, pins red on the
+edges).
 
 ## Status
 
-The design is **not signed off**. What is open is listed in `signoff/pending`. The RTL changed after
-its freeze, for reasons that the routed layout and the bench gave (see RTL freeze below). The
-current RTL (commit a8de853) has been placed and taken through the clock trees (run 19) but not
-routed, and the RTL before it reached global routing (run 18), where the clock tree lost the
-balance that it had with placement parasitics. The routed figures below are of the frozen RTL of
-commit b39dafd (runs 11 and 12), and the one whole sign-off run that reached its verdict (run 08)
-ran on the routed layout of the earlier RTL of run 05. The reduced outline's flow has run only on a
-stand-in for the base's final database, through its clock trees, and its sign-off has not run.
+The design is **not signed off**. What is open is listed in `signoff/pending`. The current RTL (commit
+a8de853) was built from synthesis to GDS in run 21, with the flow of commit b2c3c84, and the whole
+sign-off ran on that database. The RTL changed after its freeze, for reasons that the routed layout
+and the bench gave (see RTL freeze below). The flow has changed once since run 21: its fix stage now
+repairs hold on the routed database and routes the design again whole, which took hold from -35.5
+to -4.5 ps in a separate session on run 21's database (run 22) but has not been through sign-off. The
+reduced outline has not yet been built from a base final database, and its sign-off has not run.
+
+Sign-off of run 21 (`signoff run signoff/fmp.toml --record`, 10 jobs) passed lock, size, structure,
+design, equiv, bench, coverage, mutants, grid, gatesim, crossings, lvs, placement, drc, power,
+parasitics and corners. The rtl and ir checks found nothing failing and were marked failed only
+because `signoff/pending` still listed them, and those rows are now removed. Slack and electrical
+failed, as below. The verdict and the checks that
+had not reported when this was written (clocks, routing, goals, record) are given in `runs/` and
+`runs/signoff.csv` where the run reached them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, after placement | WNS no worse than -45 ps | +0.1 ps, TNS 0 (frozen RTL); -6.2 ps, TNS -13.3 ps, 4 endpoints (current RTL) | runs 10 and 19 |
-| Setup at SS after the clock trees, placement parasitics | 0 | -46.7 ps, TNS -4.8 ns after the tree's setup and hold repair (current RTL); -79.4 ps in run 18, -157.8 ps in run 17 | runs 17 to 19 |
-| Setup and hold at SS with global-route parasitics | 0 | setup -231.3 ps, hold -74.7 ps before repair, 1,294 of 14,362 core registers clocked 40 to 117 ps later than with placement parasitics (current RTL); setup -299.5 ps, hold -105.5 ps (9,482 endpoints) with no overflow in run 18 | runs 18 and 19 |
-| Clock-gate lead over its registers | | 16.4 to 46.6 ps over 907 gates, after the tree (about 100 to 210 ps in run 11) | run 19 |
-| Cells at first synthesis, `CAM_DEPTH` 16 | about 50,000 | 71,866 (13,020 flip-flops) | run 01 |
-| Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) at the freeze; 39,354 um2 with macros (38,001 at the freeze) for the current RTL | runs 10 and 19 |
+| Setup at SS, `func` | 0 | -9.2 ps (7 endpoints, TNS -34.9 ps), `replay_tready` into `u_replay.sent_valid` | run 21, sign-off's `slack` |
+| Output setup at SS, `func` | 0 | -58.3 ps at `replay_tdata` (153 endpoints, TNS -3.56 ns), because the replay output stage's registers are clocked up to 108 ps after the mean | run 21, sign-off's `slack` |
+| Setup at TT and FF, and in `shift` | 0 | met | run 21, sign-off's `slack` |
+| Hold, `func` and `shift` | 0 | -18.9 ps at SS (26 endpoints), -24.2 ps at TT (99), -30.4 ps at FF (358), all on scan inputs; -4.5 ps (26 endpoints) with the flow's own extraction after the hold round of run 22 | runs 21 and 22 |
+| Slew | 320 ps | 88 pins over at SS (worst 421 ps at `u_replay.g_stage[0].entry_data[235]`), 38 at TT, 66 at FF, in both modes | run 21, sign-off's `electrical` |
+| Router violations | 0 | 0 after detailed routing and in the final database | run 21 |
+| Static IR drop | 3% per rail | VDD 1.23% (8.6 mV), VSS 1.52% (10.6 mV) | run 21, sign-off's `ir` |
+| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | both pass | run 21 |
+| DRC and LVS | no error beyond a stock block's | both pass | run 21 |
+| SLVT share | at most 25% | 4.3% of 90,267 standard cells | run 21, `make check-targets` |
+| Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.8% of the core covered | run 21, `make check-targets` |
+| Port registers against the mean clock arrival | within 45.5 ps | 107.7 ps at SS and 75.5 ps at FF, routed and extracted, worst `u_replay.g_stage[0].entry_data[100]` | run 21, `make clock-report` |
+| Macro clock lead | 40 to 60 ps at SS | 35.3 to 79.3 ps routed and extracted, 5 of 17 within | run 21, `make clock-report` |
+| Clock-gate lead over its registers | | 16.2 to 44.4 ps over 907 gates at SS, routed and extracted | run 21, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps | 115.3 ps at a clone of `u_replay.g_install[3].u_gate` | run 21, `make clock-report` |
+| Scan shift through every chain | every chain shifts | passes on the final netlist (192 s) | run 21, `make scan-shift` |
+| Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) at the freeze; 39,354 um2 with macros for the current RTL | runs 10 and 19 |
 | Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`, commit a8de853 |
 | Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`, commit a8de853 |
 | Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`, commit a8de853 |
-| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` (lock, design, bench, coverage and mutants), commit a5d0222 with the RTL of commit a8de853 |
+| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in run 21 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` (lock, design, bench, coverage and mutants) on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in run 21 |
 | Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate`, commit a8de853 |
-| SLVT share | at most 25% | 7.4% of 86,694 standard cells on the routed database, after the fix stage's swaps | run 11 |
-| Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.4% of the core covered after routing the frozen RTL | run 11 |
-| Macro clock lead | 40 to 60 ps at SS | 43.9 to 121.2 ps routed and extracted, 4 of 17 within (frozen RTL, open); 51.3 to 63.8 ps after the tree with placement parasitics, 9 of 17 within | runs 11 and 19 |
-| Port registers against the mean clock arrival | within 45.5 ps | 84.2 ps at SS, routed and extracted (frozen RTL, open); 90.8 ps after the tree with placement parasitics | runs 11 and 19 |
-| Clock-pin slew at TT | at most 60 ps | 139.3 ps after the tree with placement parasitics, at a clone of `u_replay.g_install[3].u_gate` | run 19 |
-| Routed design | routed GDS | GDS of the RTL of commit b39dafd; `drc` and `lvs` pass; 8 router violations (M4 spacing at the bank macros' `read_data[0]` pins) left | runs 11 and 12 |
-| Setup after routing | 0 | -323.4 ps at SS (1,523 endpoints, TNS -108.6 ns), -133.5 ps at TT, -65.0 ps at FF; output setup and shift setup met | runs 11 and 12, sign-off's `slack` |
-| Hold after routing | 0 | -150.2 ps at SS, -163.1 ps at TT, -171.0 ps at FF (361 endpoints), the same in `shift` | runs 11 and 12, sign-off's `slack` |
-| Whole sign-off run | SIGNOFF PASS | FAIL: rtl, routing, ir, slack, clocks, electrical and record failed, goals open, 21 checks passed (run 08); the runs on runs 11 and 12 stopped before their verdicts | runs 08, 11 and 12 |
-| Static IR drop | 3% per rail | VDD 2.19% (15.3 mV), VSS 3.02% (21.2 mV) with the former grid (open); the present grid is estimated at 1.27% and 1.36% on a placed database, not by sign-off | run 08; the grid estimate is described in the plan |
-| Power, sustained workload | | 157.3 mW at TT (macros 118.3 mW) | run 08 |
-| Final netlist against the RTL (`rtl`) | every register paired and equal | RTL of commit d5ac29f: passes on its placed database, every point proved; the current RTL is not yet checked | run 14 |
-| Scan shift through every chain | every chain shifts | passes on the final netlist of runs 11 and 12 (335 s and 300 s); its fault test failed, as it must, on run 08 | runs 08, 11 and 12 |
 
 Timing figures use the fakeram macros' typical-only views with a 10% derate, so they are estimates,
 and so are the drop figures, which rest on the macros' stated power.
 
-![Routed base outline](runs/routed.png)
-
-The second picture shows the routed base outline of run 11 (standard cells without fill).
+The fourth design review found one fault that the RTL still has: kept upcall cells can fill the
+allocator's prefetch slots, so that a packet is dropped for want of a cell while the free lists hold
+about a thousand (`doc/design_review.rst`, fourth review, finding 2). The bench does not produce it.
 
 ## RTL freeze
 
