@@ -118,7 +118,16 @@ extraction, which loads both corners in one session::
 
 Setup at TT and FF and in ``shift`` was met. Hold missed by 18.9 ps at SS (26
 endpoints) and 24.2 ps at TT (99), the same in ``shift``. The drop analysis
-read 1.23% on VDD and 1.52% on VSS. ``rtl`` and ``ir`` found nothing failing
-and failed only on their stale pending rows. Lock, size, structure, design,
-equiv, bench, coverage, mutants, grid, gatesim, crossings, lvs, placement,
-drc, power, parasitics, corners and macros passed.
+read 1.23% on VDD and 1.52% on VSS. ``clocks`` failed only on the port registers::
+
+    fail port_skew/func/SS/core_clk: 0.10769 ns (at most 0.04545), u_replay.g_stage[0].entry_data[100]$_DFF_P_/CLK at 0.5424, mean 0.4347; 991 of 2931 port registers over
+
+The run reached its verdict after 1 h 52 min::
+
+    SIGNOFF FAIL fmp (not signed off): 22 passed; failed: rtl, routing, ir, record; open: slack, clocks, electrical
+
+``rtl``, ``routing``, ``ir`` and ``record`` found nothing failing and failed
+only because their pending rows were stale, so those rows were removed. The
+goals passed (1 beat per cycle parked and replayed, 8 cycles from install to
+replay), and power read 162.2 mW at TT. The figures went to
+``runs/signoff.csv``.

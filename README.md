@@ -24,13 +24,11 @@ repairs hold on the routed database and routes the design again whole, which too
 to -4.5 ps in a separate session on run 21's database (run 22) but has not been through sign-off. The
 reduced outline has not yet been built from a base final database, and its sign-off has not run.
 
-Sign-off of run 21 (`signoff run signoff/fmp.toml --record`, 10 jobs) passed lock, size, structure,
-design, equiv, bench, coverage, mutants, grid, gatesim, crossings, lvs, placement, drc, power,
-parasitics and corners. The rtl and ir checks found nothing failing and were marked failed only
-because `signoff/pending` still listed them, and those rows are now removed. Slack and electrical
-failed, as below. The verdict and the checks that
-had not reported when this was written (clocks, routing, goals, record) are given in `runs/` and
-`runs/signoff.csv` where the run reached them.
+Sign-off of run 21 (`signoff run signoff/fmp.toml --record`, 10 jobs, 1 h 52 min) ended in
+`SIGNOFF FAIL fmp (not signed off): 22 passed; failed: rtl, routing, ir, record; open: slack, clocks,
+electrical`. The rtl, routing, ir and record checks found nothing failing and were marked failed only
+because `signoff/pending` still listed them, and those rows are now removed, so the same database
+would now read OPEN, with slack, clocks and electrical pending. Its figures are in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -39,21 +37,23 @@ had not reported when this was written (clocks, routing, goals, record) are give
 | Setup at TT and FF, and in `shift` | 0 | met | run 21, sign-off's `slack` |
 | Hold, `func` and `shift` | 0 | -18.9 ps at SS (26 endpoints), -24.2 ps at TT (99), -30.4 ps at FF (358), all on scan inputs; -4.5 ps (26 endpoints) with the flow's own extraction after the hold round of run 22 | runs 21 and 22 |
 | Slew | 320 ps | 88 pins over at SS (worst 421 ps at `u_replay.g_stage[0].entry_data[235]`), 38 at TT, 66 at FF, in both modes | run 21, sign-off's `electrical` |
-| Router violations | 0 | 0 after detailed routing and in the final database | run 21 |
+| Router violations | 0 | 0 after detailed routing and in the final database; sign-off's `routing` passes | run 21 |
+| Port registers against the mean clock arrival (sign-off's `clocks`) | within 45.5 ps | 107.7 ps at SS (991 of 2,931 over), 86.6 ps at TT, 75.5 ps at FF, worst `u_replay.g_stage[0].entry_data[100]` | run 21 |
+| Power, sustained workload | | 162.2 mW at TT | run 21, sign-off's `power` |
+| Whole sign-off run | SIGNOFF PASS | FAIL, as above; slack, clocks and electrical open | run 21 |
 | Static IR drop | 3% per rail | VDD 1.23% (8.6 mV), VSS 1.52% (10.6 mV) | run 21, sign-off's `ir` |
 | Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | both pass | run 21 |
 | DRC and LVS | no error beyond a stock block's | both pass | run 21 |
 | SLVT share | at most 25% | 4.3% of 90,267 standard cells | run 21, `make check-targets` |
 | Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.8% of the core covered | run 21, `make check-targets` |
-| Port registers against the mean clock arrival | within 45.5 ps | 107.7 ps at SS and 75.5 ps at FF, routed and extracted, worst `u_replay.g_stage[0].entry_data[100]` | run 21, `make clock-report` |
 | Macro clock lead | 40 to 60 ps at SS | 35.3 to 79.3 ps routed and extracted, 5 of 17 within | run 21, `make clock-report` |
 | Clock-gate lead over its registers | | 16.2 to 44.4 ps over 907 gates at SS, routed and extracted | run 21, `make clock-report` |
 | Clock-pin slew at TT | at most 60 ps | 115.3 ps at a clone of `u_replay.g_install[3].u_gate` | run 21, `make clock-report` |
 | Scan shift through every chain | every chain shifts | passes on the final netlist (192 s) | run 21, `make scan-shift` |
 | Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) at the freeze; 39,354 um2 with macros for the current RTL | runs 10 and 19 |
-| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`, commit a8de853 |
-| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`, commit a8de853 |
-| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`, commit a8de853 |
+| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 21 |
+| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 21 |
+| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 21 |
 | Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in run 21 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` (lock, design, bench, coverage and mutants) on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in run 21 |
 | Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate`, commit a8de853 |
