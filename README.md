@@ -107,9 +107,10 @@ only, the Debian package `rumur`.
 This runs the lock, design, bench and coverage checks of `signoff` with the mutants, the four-state check in
 Icarus, synthesis and the flow through placement with its constraint and layout checks, `signoff run
 --early` on the placed database, the floorplan and scan check, and that check's fault test. CI runs it
-through `.ci/run`. The RTL checks and the layout checks run side by side, and `.ci/run` took 22 minutes
-from a clean checkout of commit 1b0d277 with an empty home folder, and 26 to 29 minutes for later commits while other runs loaded the machine, against the 20 that CI aims at. The
-bench with its coverage and mutants, 21 minutes at 8 threads, sets that time. Other targets:
+through `.ci/run`. The RTL checks and the layout checks run side by side. `.ci/run` took 28 min 38 s
+from a clean clone of commit 67ba8f3 with an empty home folder, while a sign-off run loaded the
+machine, against the 20 minutes that CI aims at. The mutants, 1,702 s at 8 threads in that run, set
+that time. Other targets:
 
 | Target | What it does |
 |---|---|
