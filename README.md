@@ -109,7 +109,7 @@ Icarus, synthesis and the flow through placement with its constraint and layout 
 --early` on the placed database, the floorplan and scan check, and that check's fault test. CI runs it
 through `.ci/run`. The RTL checks and the layout checks run side by side. `.ci/run` took 28 min 38 s
 from a clean clone of commit 67ba8f3 with an empty home folder, while a sign-off run loaded the
-machine, against the 20 minutes that CI aims at. The mutants, 1,702 s at 8 threads in that run, set
+machine for its first 15 minutes, against the 20 minutes that CI aims at. The mutants, 1,702 s at 8 threads in that run, set
 that time. Other targets:
 
 | Target | What it does |
