@@ -123,10 +123,7 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
       lappend locked $inst
     }
   }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+  set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin 5 -allow_setup_violations
   detailed_placement
   foreach inst $locked {
@@ -146,9 +143,10 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
       incr destroyed
     }
   }
-  puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] hold buffers, $destroyed nets routed again"
+  puts "eco: [expr {[llength [$block getInsts]] - $before}] hold buffers, $destroyed nets routed again"
   set_routing_layers -signal M2-M7 -clock M6-M7
   detailed_route -output_drc $::env(FLOW_STAGE)/reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $::env(FLOW_STAGE)/reports/5_3_antennas.rpt
 }
 
 # Count the SLVT cells, then read the extracted wires again, since a swap changes the pins' load

@@ -3619,10 +3619,10 @@ module fmp_tb;
     deferred_cycles.delete();
     note($sformatf("last list free at %0d, the streamed key's entry opened at %0d", list_free_at, opened_at));
     if (opened_at != 0 && opened_at < list_free_at) begin
-      note("the scan freed the entry before a list was free, so the order was not exercised");
+      bench_error("the scan freed the entry before a list was free, so the order was not exercised");
       exercised = 1'b0;
     end else if (!exercised) begin
-      note("aging was enabled after the list was free, so the order was not exercised");
+      bench_error("aging was enabled after the list was free, so the order was not exercised");
     end
 
     // Replay everything and compare the first beats of the two keys
