@@ -966,13 +966,13 @@ The fix stage then repairs hold in an ECO round, with a margin of 5 ps. Every
 existing cell is locked while the hold buffers are legalized, so that the
 guides of the other nets stay valid. Global routing ends incrementally with
 guides for the new nets, every wire is then destroyed, and the detailed router
-routes the whole design again along the guides. On run 21 the router first kept
-the untouched wires. It stopped on a pin whose access a new buffer had taken
-(DRT-1231), and with the wires beside each new buffer destroyed too it ended
-with 8,085 violations that it could not clear. Routed again whole, the same
-database came out clean in 54 minutes at 4 threads (run 22). A third session
-extracts the result and reports its timing at both corners. You can leave the
-hold round out with FLOW_ECO_HOLD=0.
+routes the whole design again along the guides, and its antenna check runs
+again. On run 21 the router first kept the untouched wires. It stopped on a pin
+whose access a new buffer had taken (DRT-1231), and with the wires beside each
+new buffer destroyed too it ended with 8,085 violations that it could not
+clear. Routed again whole, the same database came out clean in 54 minutes at 4
+threads (run 22). A third session extracts the result and reports its timing at
+both corners. You can leave the hold round out with FLOW_ECO_HOLD=0.
 
 Floorplan
 ---------
