@@ -113,7 +113,7 @@ foreach round {1 2} {
   set limit [expr {$limit - [swap_round 120 $limit]}]
 }
 
-# Repair hold in an ECO round when asked to (FLOW_ECO_HOLD=1). Every existing cell is locked
+# Repair slew and hold in an ECO round when asked to (FLOW_ECO_HOLD=1). Every existing cell is locked
 # while the new buffers are legalized, so that the guides of the other nets stay valid.
 if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   set locked {}
@@ -124,6 +124,12 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
     }
   }
   set before [llength [$block getInsts]]
+
+  # Repair slew and load on the routed wires first. Run 21's sign-off found 88 pins over the
+  # slew limit at SS, mostly data pins of the replay output stage at the west edge, after the
+  # repairs at global route had met it with estimated wires. The margin covers the difference
+  # between this extraction and sign-off's.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin 5 -allow_setup_violations
   detailed_placement
   foreach inst $locked {
@@ -143,7 +149,7 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
       incr destroyed
     }
   }
-  puts "eco: [expr {[llength [$block getInsts]] - $before}] hold buffers, $destroyed nets routed again"
+  puts "eco: [expr {[llength [$block getInsts]] - $before}] slew and hold buffers, $destroyed nets routed again"
   set_routing_layers -signal M2-M7 -clock M6-M7
   detailed_route -output_drc $::env(FLOW_STAGE)/reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas -report_file $::env(FLOW_STAGE)/reports/5_3_antennas.rpt
