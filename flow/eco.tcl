@@ -120,7 +120,7 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [list $inst [$inst getMaster]]
     }
   }
   set before [llength [$block getInsts]]
@@ -131,9 +131,21 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   # between this extraction and sign-off's.
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+  # Free the cells that the repairs resized, since a larger cell overlaps its locked neighbours
+  # (four overlaps stopped the final stage's placement check)
+  set resized 0
+  foreach record $locked {
+    lassign $record inst master
+    if {[$inst getMaster] ne $master} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
+  }
+  puts "eco: $resized resized cells placed again"
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach record $locked {
+    [lindex $record 0] setPlacementStatus PLACED
   }
 
   # Route the new buffers' nets globally, then destroy every wire and route the whole design
