@@ -49,10 +49,11 @@ set file [open $::env(FLOW_SDC)]
 set constraints [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $constraints "" constraints
-set file [open $views/fmp_model_$corner.sdc w]
+set model_sdc $::env(FLOW_STAGE)/fmp_model_$corner.sdc
+set file [open $model_sdc w]
 puts $file $constraints
 close $file
-read_sdc $views/fmp_model_$corner.sdc
+read_sdc $model_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
