@@ -153,10 +153,45 @@ period.
 Hand-off
 --------
 
-Each outline comes with its GDS, LEF abstract, Liberty timing model, netlist,
-SPEF, SDC by mode, and pin plan. In the reduced outline, the south edge moves
-north by 41.04 um. West, north and east pins keep their position and layer
-relative to the north-west corner, and south pins move with the edge in the
-same order and spacing. Each pin plan gives pin centres from its own outline's
-south-west corner, so the reduced outline's west, north and east pins read
-41.04 um lower than the base's.
+``make handoff`` writes the views of the base outline into
+``build/flow/base/views``, and ``make handoff-reduced`` those of the reduced
+outline into ``build/flow/reduced/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``fmp.gds``
+     - Layout, with the macros' and cells' layouts merged
+   * - ``fmp.lef``
+     - Abstract, with every used layer blocked over the block
+   * - ``fmp.v``
+     - Netlist of the final database
+   * - ``fmp_slow.lib``, ``fmp_fast.lib``
+     - Timing model of each corner, each written in a session with that corner
+       alone, from constraints without the input driving cells
+   * - ``fmp_slow.spef``, ``fmp_fast.spef``
+     - Extracted wires. The kit has one set of extraction rules, so both files
+       hold the same values
+   * - ``fmp_func.sdc``, ``fmp_shift.sdc``
+     - Constraints of each mode, written resolved from the final database.
+       Every port budget names the register whose clock arrival is nearest the
+       mean at both corners as its reference pin, so the files source nothing
+   * - ``fmp_pins.csv``
+     - Pin plan: name, direction, edge, layer and centre of every pin
+
+The chip's tree drives ``clk`` and ``apb_pclk`` at the block's pins. It must
+arrive so early that the block's mean register arrival meets the chip's
+registers. On the base outline of run 23 (routed and extracted, fakeram views
+typical only, so estimates), the mean register arrival of ``clk`` is 433.4 ps at
+SS and 267.1 ps at FF, and that of ``apb_pclk`` 93.0 ps and 54.5 ps. Take the
+figures of the final database from its timing models, which carry the
+latencies.
+
+In the reduced outline, the south edge moves north by 41.04 um. West, north and
+east pins keep their position and layer relative to the north-west corner, and
+south pins move with the edge in the same order and spacing. Each pin plan gives
+pin centres from its own outline's south-west corner, so the reduced outline's
+west, north and east pins read 41.04 um lower than the base's.
