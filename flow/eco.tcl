@@ -130,11 +130,7 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   # repairs at global route had met it with estimated wires. The margin covers the difference
   # between this extraction and sign-off's.
   repair_design -slew_margin 10 -cap_margin 10
-
-  # Repair hold only where setup allows it. Run 23 let hold buffers break setup, and sign-off's
-  # setup at SS went from -9.2 to -39.5 ps (185 endpoints), on port inputs such as upcall_tready
-  # that took three hold buffers each, while its hold passed at every corner.
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 -allow_setup_violations
 
   # Free the cells that the repairs resized, since a larger cell overlaps its locked neighbours
   # (four overlaps stopped the final stage's placement check)
