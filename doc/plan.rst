@@ -962,9 +962,13 @@ on the worst path to each endpoint that misses setup by less than 120 ps, in
 two rounds and on at most 5% of the instances, taps included. The twins have
 the same footprint and pins, so every wire stays valid.
 
-The fix stage then repairs hold in an ECO round, with a margin of 5 ps. Every
-existing cell is locked while the hold buffers are legalized, so that the
-guides of the other nets stay valid. Global routing ends incrementally with
+The fix stage then repairs slew and load with a 10 ps margin and hold with a
+margin of 5 ps in an ECO round. Every existing cell is locked while the new
+buffers are legalized, so that the guides of the other nets stay valid, except
+the cells that the repairs resized, which would otherwise overlap their
+neighbours. The hold repair may break setup. Held to setup it took sign-off's
+setup at SS from -39.5 to -80.0 ps (runs 23 and 25), because the flow's timing
+sees slack on port inputs where sign-off sees none. Global routing ends incrementally with
 guides for the new nets, every wire is then destroyed, and the detailed router
 routes the whole design again along the guides, and its antenna check runs
 again. On run 21 the router first kept the untouched wires. It stopped on a pin

@@ -227,6 +227,42 @@ derate, so every slack is an estimate.
      - 0 router violations
      - not read
      - 22-hold-round-rerouted-whole.rst
+   * - 23, slew and hold round on run 21's routed database
+     - GDS and whole sign-off
+     - -39.5 ps (sign-off, SS), -55.5 ps at the replay outputs
+     - -3.55 ns, -2.37 ns at the outputs
+     - +3.0 ps at FF, met at every corner (sign-off)
+     - 0
+     - 0 router violations, ``drc`` passed
+     - 48.9% of the core covered
+     - 23-slew-and-hold-round.rst
+   * - 24, port registers on trees of their own (run 21's placement, six trials)
+     - clock hookup
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - 24-port-register-trees.rst
+   * - 25, hold repair held to setup (run 21's routed database)
+     - GDS, sign-off's timing checks
+     - -80.0 ps (sign-off, SS), -46.4 ps at the replay outputs
+     - -4.91 ns, -1.94 ns at the outputs
+     - met at every corner (sign-off)
+     - 0
+     - 0 router violations
+     - not read
+     - 25-hold-held-to-setup.rst
+   * - 26, reduced outline from run 21's final database
+     - GDS, sign-off's timing, routing and frozen checks
+     - -105.4 ps (sign-off, SS), -20.9 ps at the replay outputs
+     - -0.66 ns, -1.21 ns at the outputs
+     - -14.3 ps at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 55.7% of the core covered
+     - 26-reduced-outline-routed.rst
 
-``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 21, both drawn by
+``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 23, both drawn by
 ``scripts/layout_picture.py``.

@@ -10,52 +10,59 @@ SystemVerilog for ASAP7 at 1.1 GHz (909 ps) with 17 SRAM macros. The specificati
 
 ![Routed base outline](runs/routed.png)
 
-The picture shows the routed base outline of run 21 (standard-cell density in grey without fill, buffer
+The picture shows the routed base outline of run 23 (standard-cell density in grey without fill, buffer
 banks blue, key macros red, state macros orange, descriptors green, staging purple, pins red on the
 edges).
 
 ## Status
 
 The design is **not signed off**. What is open is listed in `signoff/pending`. The current RTL (commit
-a8de853) was built from synthesis to GDS in run 21, with the flow of commit b2c3c84, and the whole
-sign-off ran on that database. The RTL changed after its freeze, for reasons that the routed layout
-and the bench gave (see RTL freeze below). The flow has changed once since run 21: its fix stage now
-repairs hold on the routed database and routes the design again whole, which took hold from -35.5
-to -4.5 ps in a separate session on run 21's database (run 22) but has not been through sign-off. The
-reduced outline has not yet been built from a base final database, and its sign-off has not run.
+a8de853) was built from synthesis to detailed routing in run 21, with the flow of commit b2c3c84. Run 23
+took run 21's routed database through the fix stage of commit bb99c16, which repairs slew and hold on
+the routed wires and routes the design again whole, and the whole sign-off ran on its final database
+(`signoff run signoff/fmp.toml --record`, 8 jobs, 2 h 20 min):
 
-Sign-off of run 21 (`signoff run signoff/fmp.toml --record`, 10 jobs, 1 h 52 min) ended in
-`SIGNOFF FAIL fmp (not signed off): 22 passed; failed: rtl, routing, ir, record; open: slack, clocks,
-electrical`. The rtl, routing, ir and record checks found nothing failing and were marked failed only
-because `signoff/pending` still listed them, and those rows are now removed, so the same database
-would now read OPEN, with slack, clocks and electrical pending. Its figures are in `runs/signoff.csv`.
+    SIGNOFF FAIL fmp (not signed off): 24 passed; failed: rtl; open: slack, clocks, electrical
+
+Hold now passes at every corner in both modes. The `rtl` check failed in that run (100 registers
+proved different, 299 registers of the RTL without a partner), while `equiv` and `gatesim` passed on the
+same netlist, and run alone on the same database and checkout it passed 6 of 6 items in 167 s. Its cause
+is not known, and the next whole run decides it. Setup at SS and the port registers' clock skew stay
+open, both from one cause: the tree clocks the port registers, worst the replay output stage at the west
+edge, up to 102.5 ps from the mean clock arrival that the port budgets count from. Trees of their own for
+each edge's port registers brought them within 39.2 ps with placement parasitics (run 24), but that work
+is not in the flow and has not been routed. The reduced outline was built once from run 21's final
+database and checked in part (run 26), and its sign-off has not passed. Figures of run 23 are in
+`runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func` | 0 | -9.2 ps (7 endpoints, TNS -34.9 ps), `replay_tready` into `u_replay.sent_valid` | run 21, sign-off's `slack` |
-| Output setup at SS, `func` | 0 | -58.3 ps at `replay_tdata` (153 endpoints, TNS -3.56 ns), because the replay output stage's registers are clocked up to 108 ps after the mean | run 21, sign-off's `slack` |
-| Setup at TT and FF, and in `shift` | 0 | met | run 21, sign-off's `slack` |
-| Hold, `func` and `shift` | 0 | -18.9 ps at SS (26 endpoints), -24.2 ps at TT (99), -30.4 ps at FF (358), all on scan inputs; -4.5 ps (26 endpoints) with the flow's own extraction after the hold round of run 22 | runs 21 and 22 |
-| Slew | 320 ps | 88 pins over at SS (worst 421 ps at `u_replay.g_stage[0].entry_data[235]`), 38 at TT, 66 at FF, in both modes | run 21, sign-off's `electrical` |
-| Router violations | 0 | 0 after detailed routing and in the final database; sign-off's `routing` passes | run 21 |
-| Port registers against the mean clock arrival (sign-off's `clocks`) | within 45.5 ps | 107.7 ps at SS (991 of 2,931 over), 86.6 ps at TT, 75.5 ps at FF, worst `u_replay.g_stage[0].entry_data[100]` | run 21 |
-| Power, sustained workload | | 162.2 mW at TT | run 21, sign-off's `power` |
-| Whole sign-off run | SIGNOFF PASS | FAIL, as above; slack, clocks and electrical open | run 21 |
-| Static IR drop | 3% per rail | VDD 1.23% (8.6 mV), VSS 1.52% (10.6 mV) | run 21, sign-off's `ir` |
-| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | both pass | run 21 |
-| DRC and LVS | no error beyond a stock block's | both pass | run 21 |
-| SLVT share | at most 25% | 4.3% of 90,267 standard cells | run 21, `make check-targets` |
-| Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.8% of the core covered | run 21, `make check-targets` |
-| Macro clock lead | 40 to 60 ps at SS | 35.3 to 79.3 ps routed and extracted, 5 of 17 within | run 21, `make clock-report` |
-| Clock-gate lead over its registers | | 16.2 to 44.4 ps over 907 gates at SS, routed and extracted | run 21, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps | 115.3 ps at a clone of `u_replay.g_install[3].u_gate` | run 21, `make clock-report` |
-| Scan shift through every chain | every chain shifts | passes on the final netlist (192 s) | run 21, `make scan-shift` |
+| Setup at SS, `func` | 0 | -39.5 ps (185 endpoints, TNS -3.55 ns), `upcall_tready` into `u_upcall.upcall_tdata[64]` through three hold buffers | run 23, sign-off's `slack` |
+| Output setup at SS, `func` | 0 | -55.5 ps at `replay_tdata` (124 endpoints, TNS -2.37 ns), because the replay output stage's registers are clocked up to 102.5 ps after the mean | run 23, sign-off's `slack` |
+| Setup at TT and FF, `func` | 0 | +54.9 ps and +96.2 ps (outputs +13.4 and +46.7 ps) | run 23, sign-off's `slack` |
+| Setup in `shift` at SS, TT and FF | 0 | +236, +422 and +512 ps | run 23, sign-off's `slack` |
+| Hold, `func` and `shift` | 0 | +10.4 ps at SS, +10.8 ps at TT, +3.0 ps at FF, met | run 23, sign-off's `slack` |
+| Slew | 320 ps | 37 pins over at SS (worst 347 ps at `_085180_/C`), 36 at TT, 39 at FF, in both modes | run 23, sign-off's `electrical` |
+| Router violations | 0 | 0 after detailed routing and in the final database; sign-off's `routing` passes | run 23 |
+| Port registers against the mean clock arrival (sign-off's `clocks`) | within 45.5 ps | 102.5 ps at SS (846 of 2,931 over), 82.5 ps at TT, 72.0 ps at FF, worst `u_replay.g_stage[0].entry_data[100]` | run 23 |
+| Power, sustained workload | | 162.3 mW at TT | run 23, sign-off's `power` |
+| Whole sign-off run | SIGNOFF PASS | FAIL, as above; rtl failed, slack, clocks and electrical open | run 23 |
+| Static IR drop | 3% per rail | VDD 1.23% (8.6 mV), VSS 1.52% (10.7 mV) | run 23, sign-off's `ir` |
+| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | `equiv` passes; `rtl` failed in the whole run and passed alone on the same database | run 23 |
+| DRC and LVS | no error beyond a stock block's | both pass | run 23 |
+| SLVT share | at most 25% | 4.4% of 91,028 standard cells | run 23, `make check-targets` |
+| Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.9% of the core covered | run 23, `make check-targets` |
+| Macro clock lead | 40 to 60 ps at SS | 37.4 to 77.8 ps routed and extracted, 7 of 17 within | run 23, `make clock-report` |
+| Clock-gate lead over its registers | | 16.2 to 44.2 ps over 907 gates at SS, routed and extracted | run 23, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps | 114.8 ps at a clone of `u_replay.g_install[3].u_gate` | run 23, `make clock-report` |
+| Scan shift through every chain | every chain shifts | passes on the final netlist (224 s) | run 23, `make scan-shift` |
+| Reduced outline | signed off, pins unchanged | routed clean from run 21's final database; pin comparison passes and rejects its planted faults; setup -105.4 ps at SS, hold -14.3 ps at FF, port registers 121.6 ps from the mean, 6 pins over the slew limit (sign-off's timing checks only); 55.7% of the core covered | run 26 |
 | Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) at the freeze; 39,354 um2 with macros for the current RTL | runs 10 and 19 |
-| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 21 |
-| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 21 |
-| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 21 |
-| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in run 21 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` (lock, design, bench, coverage and mutants) on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in run 21 |
+| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 23 |
+| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 23 |
+| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 23 |
+| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in run 23 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in runs 21 and 23 |
 | Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate`, commit a8de853 |
 
 Timing figures use the fakeram macros' typical-only views with a 10% derate, so they are estimates,
@@ -109,8 +116,9 @@ Icarus, synthesis and the flow through placement with its constraint and layout 
 --early` on the placed database, the floorplan and scan check, and that check's fault test. CI runs it
 through `.ci/run`. The RTL checks and the layout checks run side by side. `.ci/run` took 28 min 38 s
 from a clean clone of commit 67ba8f3 with an empty home folder, while a sign-off run loaded the
-machine for its first 15 minutes, against the 20 minutes that CI aims at. The mutants, 1,702 s at 8 threads in that run, set
-that time. Other targets:
+machine for its first 15 minutes, against the 20 minutes that CI aims at. The mutants, 1,702 s at 8
+threads in that run, set that time. `.ci/run` now gives the bench and the mutants 11 threads beside the
+flow's 4, and that time has not been measured yet. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -119,7 +127,7 @@ that time. Other targets:
 | `make flow-report` | Reports cells, Vt mix and the worst paths |
 | `make flow-cts`, `make flow-route`, `make flow-final` | Clock trees, routing, fill, the final views and the GDS |
 | `make signoff` | Rebuilds everything to GDS, runs the whole sign-off and then the scan shift, target and clock checks, then the same for the reduced outline with its pin comparison |
-| `make handoff` | Writes the hand-off views of the final database: GDS, abstract LEF, netlist, pin plan, and the SPEF, Liberty and constraints of each corner, one corner a session |
+| `make handoff` | Writes the hand-off views of the final database: GDS, abstract LEF, netlist, pin plan, the SPEF and Liberty of each corner, one corner a session, and the constraints of each mode resolved on the database (`doc/integration.rst`) |
 | `make flow-reduced`, `make handoff-reduced` | Builds the reduced outline to GDS from the base's final database (`REDUCED_BASE`), and writes its hand-off views |
 | `make signoff-reduced` | Runs the reduced outline's sign-off, its pin comparison and the project's own checks on it |
 | `make check-pins` | Compares the pins of the two final databases and checks that the comparison fails on moved and swapped pins |
