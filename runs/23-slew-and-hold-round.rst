@@ -85,8 +85,8 @@ Hold now passes at every corner in both modes. The setup miss at SS grew, and
 its worst path shows why: ``upcall_tready`` passes three hold buffers
 (``hold26700``, ``hold26296``, ``hold24720``, 65 ps) before its logic. The hold
 repair had been allowed to break setup, and the flow's setup reading is too
-pessimistic to have shown the cost. The next commit repairs hold only where
-setup allows it.
+pessimistic to have shown the cost. Run 25 repaired hold only where
+setup allows it, which made setup worse, and the change was reverted.
 
 The ``rtl`` check failed in this run (3 of 6 items, 100 registers proved
 different and 8,687 undecided, 299 registers of the RTL without a partner,
