@@ -114,11 +114,10 @@ only, the Debian package `rumur`.
 This runs the lock, design, bench and coverage checks of `signoff` with the mutants, the four-state check in
 Icarus, synthesis and the flow through placement with its constraint and layout checks, `signoff run
 --early` on the placed database, the floorplan and scan check, and that check's fault test. CI runs it
-through `.ci/run`. The RTL checks and the layout checks run side by side. `.ci/run` took 28 min 38 s
-from a clean clone of commit 67ba8f3 with an empty home folder, while a sign-off run loaded the
-machine for its first 15 minutes, against the 20 minutes that CI aims at. The mutants, 1,702 s at 8
-threads in that run, set that time. `.ci/run` now gives the bench and the mutants 11 threads beside the
-flow's 4, and that time has not been measured yet. Other targets:
+through `.ci/run`. The RTL checks and the layout checks run side by side. `.ci/run` passed in 26 min 43 s from a clean clone of commit 2e00a67 with an empty home
+folder on an otherwise idle machine, against the 20 minutes that CI aims at. With 11 threads the bench,
+coverage and mutants were done after 897 s (1,702 s for the mutants alone at 8 threads before), so the
+synthesis and timing-driven placement of the layout checks now set the time. Other targets:
 
 | Target | What it does |
 |---|---|
