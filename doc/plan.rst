@@ -968,8 +968,9 @@ buffers are legalized, so that the guides of the other nets stay valid, except
 the cells that the repairs resized, which would otherwise overlap their
 neighbours. The hold repair may break setup. Held to setup it took sign-off's
 setup at SS from -39.5 to -80.0 ps (runs 23 and 25), because the flow's timing
-sees slack on port inputs where sign-off sees none. Global routing ends incrementally with
-guides for the new nets, every wire is then destroyed, and the detailed router
+sees slack on port inputs where sign-off sees none. Global routing ends
+incrementally with guides for the new nets, every wire is then destroyed, and
+the detailed router
 routes the whole design again along the guides, and its antenna check runs
 again. On run 21 the router first kept the untouched wires. It stopped on a pin
 whose access a new buffer had taken (DRT-1231), and with the wires beside each

@@ -27,7 +27,7 @@ the routed wires and routes the design again whole, and the whole sign-off ran o
 Hold now passes at every corner in both modes. The `rtl` check failed in that run (100 registers
 proved different, 299 registers of the RTL without a partner), while `equiv` and `gatesim` passed on the
 same netlist, and run alone on the same database and checkout it passed 6 of 6 items in 167 s. Its cause
-is not known, and the next whole run decides it. Setup at SS and the port registers' clock skew stay
+is not known, the item stands in `signoff/pending`, and the next whole run decides it. Setup at SS and the port registers' clock skew stay
 open, both from one cause: the tree clocks the port registers, worst the replay output stage at the west
 edge, up to 102.5 ps from the mean clock arrival that the port budgets count from. Trees of their own for
 each edge's port registers brought them within 39.2 ps with placement parasitics (run 24), but that work
