@@ -970,9 +970,8 @@ neighbours. The hold repair may break setup. Held to setup it took sign-off's
 setup at SS from -39.5 to -80.0 ps (runs 23 and 25), because the flow's timing
 sees slack on port inputs where sign-off sees none. Global routing ends
 incrementally with guides for the new nets, every wire is then destroyed, and
-the detailed router
-routes the whole design again along the guides, and its antenna check runs
-again. On run 21 the router first kept the untouched wires. It stopped on a pin
+the detailed router routes the whole design again along the guides, and its
+antenna check runs again. On run 21 the router first kept the untouched wires. It stopped on a pin
 whose access a new buffer had taken (DRT-1231), and with the wires beside each
 new buffer destroyed too it ended with 8,085 violations that it could not
 clear. Routed again whole, the same database came out clean in 54 minutes at 4
