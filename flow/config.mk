@@ -18,10 +18,12 @@ FMP_MACROS = fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x32 fak
 export ADDITIONAL_LEFS = $(foreach macro,$(FMP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(FMP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Slow corner for mapping; slow and fast for every later timing step
+# Slow corner for mapping; slow and fast for every later timing step. The typical list serves
+# only the hand-off views.
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # LVT gives the flip-flops, clock buffers and logic; SLVT comes only from timing repair,

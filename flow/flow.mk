@@ -54,11 +54,11 @@ $(FLOW_SYNTH)/1_synth.odb: flow/config.mk $(wildcard rtl/*.sv) $(wildcard constr
 	$(ORFS) synth
 	@grep -A1 "Chip area" $(FLOW_SYNTH)/reports/synth_stat.txt
 
-# Liberty lists of both corners, as the platform builds them
+# Liberty lists of the three corners, as the platform builds them
 $(FLOW_BUILD)/libraries.tcl: flow/config.mk
 	@mkdir -p $(FLOW_BUILD)
-	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES \
-	  | sed -n 's/^\(SLOW_LIB_FILES\|FAST_LIB_FILES\): *\(.*\)/set \1 {\2}/p' > $@
+	$(ORFS) print-SLOW_LIB_FILES print-TYPICAL_LIB_FILES print-FAST_LIB_FILES \
+	  | sed -n 's/^\(SLOW_LIB_FILES\|TYPICAL_LIB_FILES\|FAST_LIB_FILES\): *\(.*\)/set \1 {\2}/p' > $@
 
 # Technology, cell and macro views, as the platform lists them, for a netlist read from Verilog
 $(FLOW_BUILD)/lefs.tcl: flow/config.mk
