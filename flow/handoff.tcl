@@ -37,8 +37,11 @@ if {$::env(FLOW_CORNER) eq "slow"} {
 # at the top level.
 source $::env(FLOW_BUILD)/libraries.tcl
 set corner $::env(FLOW_CORNER)
+if {$corner ni {slow typical fast}} {
+  error "FLOW_CORNER must be slow, typical or fast, not $corner"
+}
 define_corners $corner
-foreach library [expr {$corner eq "slow" ? $SLOW_LIB_FILES : $FAST_LIB_FILES}] {
+foreach library [set [string toupper $corner]_LIB_FILES] {
   read_liberty $library
 }
 set ::clock_tree_built 1
