@@ -235,6 +235,7 @@ FLOW_VIEWS = $(FLOW_STAGE)/views
 .PHONY: handoff
 handoff: $(FLOW_STAGE)/6_final.gds $(FLOW_BUILD)/libraries.tcl flow/handoff.tcl flow/handoff_sdc.tcl
 	$(call flow_run,handoff_slow,flow/handoff.tcl,FLOW_VIEWS=$(FLOW_VIEWS) FLOW_CORNER=slow)
+	$(call flow_run,handoff_typical,flow/handoff.tcl,FLOW_VIEWS=$(FLOW_VIEWS) FLOW_CORNER=typical)
 	$(call flow_run,handoff_fast,flow/handoff.tcl,FLOW_VIEWS=$(FLOW_VIEWS) FLOW_CORNER=fast)
 	$(call flow_run,handoff_func,flow/handoff_sdc.tcl,FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(CURDIR)/constraints/fmp_func.sdc)
 	$(call flow_run,handoff_shift,flow/handoff_sdc.tcl,FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(CURDIR)/constraints/fmp_shift.sdc)

@@ -108,6 +108,7 @@ flow-reduced: $(REDUCED_STAGE)/6_final.gds
 # Hand-off views of the reduced outline
 handoff-reduced: $(REDUCED_STAGE)/6_final.gds $(FLOW_BUILD)/libraries.tcl flow/handoff.tcl flow/handoff_sdc.tcl
 	$(call reduced_run,handoff_slow,flow/handoff.tcl,FLOW_VIEWS=$(REDUCED_STAGE)/views FLOW_CORNER=slow)
+	$(call reduced_run,handoff_typical,flow/handoff.tcl,FLOW_VIEWS=$(REDUCED_STAGE)/views FLOW_CORNER=typical)
 	$(call reduced_run,handoff_fast,flow/handoff.tcl,FLOW_VIEWS=$(REDUCED_STAGE)/views FLOW_CORNER=fast)
 	$(call reduced_run,handoff_func,flow/handoff_sdc.tcl,FLOW_VIEWS=$(REDUCED_STAGE)/views FLOW_SDC=$(CURDIR)/constraints/fmp_func.sdc)
 	$(call reduced_run,handoff_shift,flow/handoff_sdc.tcl,FLOW_VIEWS=$(REDUCED_STAGE)/views FLOW_SDC=$(CURDIR)/constraints/fmp_shift.sdc)
