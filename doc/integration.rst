@@ -169,12 +169,14 @@ outline into ``build/flow/reduced/views``:
      - Abstract, with every used layer blocked over the block
    * - ``fmp.v``
      - Netlist of the final database
-   * - ``fmp_slow.lib``, ``fmp_fast.lib``
-     - Timing model of each corner, each written in a session with that corner
-       alone, from constraints without the input driving cells
-   * - ``fmp_slow.spef``, ``fmp_fast.spef``
-     - Extracted wires. The kit has one set of extraction rules, so both files
-       hold the same values
+   * - ``fmp_slow.lib``, ``fmp_typical.lib``, ``fmp_fast.lib``
+     - Timing model of each corner (SS at 0.63 V and 100 C, TT at 0.70 V and
+       25 C, FF at 0.77 V and 0 C), each written in a session with that corner
+       alone, from constraints without the input driving cells. Every model
+       times the SRAM macros by their typical views, the only ones in the kit
+   * - ``fmp_slow.spef``, ``fmp_typical.spef``, ``fmp_fast.spef``
+     - Extracted wires. The kit has one set of extraction rules, so the three
+       files hold the same values
    * - ``fmp_func.sdc``, ``fmp_shift.sdc``
      - Constraints of each mode, written resolved from the final database.
        Every port budget names the register whose clock arrival is nearest the
