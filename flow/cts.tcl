@@ -1,6 +1,7 @@
 # Clock trees
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_stages.tcl]
 read_db $::env(FLOW_STAGE)/3_5_repaired.odb
 read_timing $::env(FLOW_SDC)
 set_flow_dont_use
@@ -22,17 +23,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_pins] macro clock pins taken off the tree"
 
-# Find the port registers: those that capture from an input port or launch to an output port
-# through combinational logic alone. Clock ports are left out.
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
-set port_cells [dict create]
-foreach cell [get_fanout -from $inputs -endpoints_only -flat -only_cells -trace_arcs enabled] {
-  dict set port_cells [[sta::sta_to_db_inst $cell] getName] 1
-}
-foreach cell [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells -trace_arcs enabled] {
-  dict set port_cells [[sta::sta_to_db_inst $cell] getName] 1
-}
+set port_cells [port_register_cells]
 puts "cts: [dict size $port_cells] port registers"
 
 # Split a list of {iterm x y} into groups of at most limit sinks, each sink within radius um of
@@ -75,6 +66,7 @@ proc gate_master {count} {
 
 set clones 0
 set port_groups 0
+set port_gates {}
 foreach gate $gates {
   set sinks [dict create port {} inner {}]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -99,6 +91,9 @@ foreach gate $gates {
       if {[incr index] == 1} {
         $gate swapMaster [gate_master [llength $group]]
         $gate setLocation [dbu $x] [dbu $y]
+        if {$kind eq "port"} {
+          dict set port_gates [$gate getName] 1
+        }
         continue
       }
       set clone [odb::dbInst_create $block [gate_master [llength $group]] [$gate getName]_clone_$index]
@@ -115,6 +110,9 @@ foreach gate $gates {
       }
       $clone setLocation [dbu $x] [dbu $y]
       $clone setPlacementStatus PLACED
+      if {$kind eq "port"} {
+        dict set port_gates [$clone getName] 1
+      }
       incr clones
     }
   }
@@ -123,21 +121,77 @@ puts "cts: [llength $gates] clock gates, $clones clones added, $port_groups grou
 global_connect
 detailed_placement
 
+# Give the core clock's port registers of each edge a net of their own, and their clock gates
+# another, each driven by a root buffer that the next stage retimes to the mean register arrival.
+# On one tree with every register, the replay port's registers at the west edge were clocked up
+# to 108 ps after the mean, because the tree's branches reach the edge last, past the bank field
+# (run 21). The tree builder takes a gate for a leaf like a register, so on a tree shared with
+# registers the gated registers come later by the gate's delay. Port registers more than 30 um
+# from their edge stay on the main tree, which reaches the core's inner area near the mean, since
+# a few scattered registers on a tree of their own got nets 100 um wide.
+set clock_net [[$block findBTerm clk] getNet]
+set die [$block getDieArea]
+set edges {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || !([dict exists $port_cells [$inst getName]] || [dict exists $port_gates [$inst getName]])} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distances [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  if {[um [dict get $distances $edge]] > 30.0} {
+    continue
+  }
+  if {[dict exists $port_gates [$inst getName]]} {
+    append edge _gated
+  }
+  dict lappend edges $edge [list $iterm [um $x] [um $y]]
+}
+set port_nets {}
+dict for {edge sinks} $edges {
+  if {[llength $sinks] < 16} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] port_clock_root_$edge]
+  set net [odb::dbNet_create $block port_clock_$edge]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $clock_net
+  [$root findITerm Y] connect $net
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $root setLocation [dbu $x] [dbu $y]
+  $root setPlacementStatus PLACED
+  lappend port_nets [$net getName]
+  puts "cts: [llength $sinks] port clock pins on port_clock_$edge"
+}
+global_connect
+detailed_placement
+
 # Build one tree for each clock to the registers and the gates. Only the clock ports' nets are
 # named, so the tree builder leaves each gate's own net unbuffered. Without insertion delay it
 # makes each gate a leaf like a register; with it, the gates would get a tree of their own that
 # is balanced against the registers' tree only on average.
-set root_nets [lmap port {clk apb_pclk} {[[$block findBTerm $port] getNet] getName}]
+set root_nets [concat [lmap port {clk apb_pclk} {[[$block findBTerm $port] getNet] getName}] $port_nets]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -clk_nets $root_nets -no_insertion_delay -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -dont_use_dummy_load
 
-# Split the tree's long nets above the leaf buffers. Where the tree builder hangs distant leaf
-# buffers on one net, as it does along the west and east edges, their arrival comes late by the
-# net's wire. Each such net whose pins span more than 50 um is split into groups of at most
-# 40 um, and each further group gets a copy of the net's driver, placed among it and fed from
-# the driver's input.
+# Feed the port trees from the clock port, ahead of the main tree. The tree builder takes their
+# root buffers for leaves of the main tree.
+foreach name $port_nets {
+  set root [[[$block findNet $name] getFirstOutput] getInst]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect [[$block findBTerm clk] getNet]
+}
+
 proc span {points} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
@@ -168,6 +222,35 @@ proc leaf_buffer {inst} {
   return 0
 }
 
+# Move each leaf buffer that stands more than 20 um from the middle of its registers and gates
+# there. The tree builder left the leaf buffer of 23 gates of the replay output stage at the
+# west edge 100 to 140 um north of them, and their registers came 77 ps late with a clock slew
+# of 408 ps. The long wire then carries the buffer's input alone, and the next step splits the
+# net above it where it has grown long.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![leaf_buffer $inst]} {
+    continue
+  }
+  set points [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [lrange [$iterm getAvgXY] 1 2] : [continue]}
+  }]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [$inst getLocation] old_x old_y
+  if {[um [expr {abs($x - $old_x) + abs($y - $old_y)}]] > 20.0} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved among their loads"
+detailed_placement
+
+# Split the tree's long nets above the leaf buffers. Where the tree builder hangs distant leaf
+# buffers on one net, as it does along the west and east edges, their arrival comes late by the
+# net's wire. Each such net whose pins span more than 50 um is split into groups of at most
+# 40 um, and each further group gets a copy of the net's driver, placed among it and fed from
+# the driver's input.
 set split 0
 set copies 0
 foreach net [$block getNets] {

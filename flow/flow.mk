@@ -103,10 +103,10 @@ $(FLOW_STAGE)/3_5_repaired.odb: $(FLOW_STAGE)/3_4_placed.odb flow/repair.tcl
 flow-place: $(FLOW_STAGE)/3_4_placed.odb
 
 # Clock tree stages
-$(FLOW_STAGE)/4_1_cts.odb: $(FLOW_STAGE)/3_5_repaired.odb flow/cts.tcl
+$(FLOW_STAGE)/4_1_cts.odb: $(FLOW_STAGE)/3_5_repaired.odb flow/cts.tcl flow/clock_stages.tcl
 	$(call flow_run,4_1_cts,flow/cts.tcl)
 
-$(FLOW_STAGE)/4_2_hookup.odb: $(FLOW_STAGE)/4_1_cts.odb flow/clock_hookup.tcl
+$(FLOW_STAGE)/4_2_hookup.odb: $(FLOW_STAGE)/4_1_cts.odb flow/clock_hookup.tcl flow/clock_stages.tcl
 	$(call flow_run,4_2_hookup,flow/clock_hookup.tcl)
 
 $(FLOW_STAGE)/4_3_repaired.odb: $(FLOW_STAGE)/4_2_hookup.odb flow/cts_repair.tcl flow/test_nets.tcl
