@@ -884,38 +884,65 @@ gates of their own there. A gate is an ``ICGx2`` for up to 4 registers, an
 ``ICGx3`` for up to 8 and an ``ICGx4`` above, so that the gates' delays come
 out alike.
 
-The tree builder then builds one tree for each clock, to the registers and the
-gates alike, with ``BUFx4`` to ``BUFx12`` buffers. You name only the clock
-ports' nets to it, so it leaves every gate's own net unbuffered, and you turn
-off its insertion delay, so it makes each gate a leaf of the register tree. It
-would otherwise put the gates on a tree of their own and balance that tree
-against the registers' only on average. The builder hangs distant leaf buffers
-along the west and east edges on one long net, so each net above the leaf
-buffers whose pins span more than 50 um is split into groups of at most 40 um,
-each with a copy of the net's driver.
+The port registers, which the port budgets count from the mean register
+arrival, get trees of their own at each edge. The tree builder reaches the west
+edge last, past the bank field, and on one tree with every register the replay
+output stage there was clocked up to 108 ps after the mean (run 21). Each
+edge's port registers within 30 um of it form one net, and the clock gates of
+its gated port registers another, since the tree builder takes a gate for a
+leaf and a gated register comes later than an ungated one by the gate's delay.
+Each net with at least 16 clock pins gets a root buffer at its centroid. Port
+registers farther inside stay on the main tree.
+
+The tree builder then builds one tree for each clock and for each port net, to
+the registers and the gates alike, with ``BUFx4`` to ``BUFx12`` buffers. You
+name only the clock ports' nets and the port nets to it, so it leaves every
+gate's own net unbuffered, and you turn off its insertion delay, so it makes
+each gate a leaf of the register tree. It would otherwise put the gates on a
+tree of their own and balance that tree against the registers' only on average.
+The builder leaves some leaf buffers up to 140 um from their loads, so each leaf
+buffer more than 20 um from the centroid of its loads is moved there. It hangs
+distant leaf buffers along the west and east edges on one long net, so each net
+above the leaf buffers whose pins span more than 50 um is split into groups of
+at most 40 um, each with a copy of the net's driver.
+
+Each port tree's root is then fed from the main tree at the latest buffer input
+within reach that arrives early enough for the port tree's own insertion delay,
+and moved beside it. ``BUFx2`` delay stages ahead of the root, one for each
+18 ps, bring the mean arrival of its registers to the mean register arrival.
 
 A gate that is a leaf clocks its registers late by its own delay. The hookup
 stage therefore takes out a leaf buffer that drives gates alone and hangs its
 gates on the net above, one such buffer for each net, where that net and the
 gates then span at most 40 um with at most 16 pins. The gates then take the
 place of a leaf buffer. On a longer or fuller net their load would slow the
-net's other branches and the slew at their own clock pins. Each gate whose registers still come more
-than 10 ps early against the mean register arrival gets ``BUFx2`` delay stages
-ahead of it, and each gate whose registers come late is upsized, up to
-``ICGx5``. A gate then leads its registers by its own delay only, and the
-constraints model that lead ahead of the tree as a latency on the gates' clock
-pins.
+net's other branches and the slew at their own clock pins.
 
 Each macro is then hung on the register tree through a buffer of its own
 beside its clock pin. The buffer is fed from the latest tree buffer input
 within 30 um of the pin that still arrives early enough, with the reach widened
-in steps of 10 um where there is none, and ``BUFx2`` delay stages beside the
-macro and the buffer's size take up the rest. The macro's clock pin must lead
-the mean register arrival by 40 to 60 ps at SS, and the stage aims at 50 ps
-within 5 ps. The clock lead covers part of the macros' hold time and gives their
-read paths the same margin. Because the wire from the tree to the macro is
-short and the tap lies low in the tree, the clock lead rests on cell delays and on the
-tree's arrival near the macro, which routing changes little.
+in steps of 10 um where there is none, through a first stage (``BUFx6f``)
+beside that tree buffer, so that the tree's net takes no long wire: run 24 saw
+such wires move the mean register arrival by 15 ps after the leads were set.
+``BUFx2`` delay stages beside the macro and the buffer's size take up the rest.
+The macro's clock pin must lead the mean register arrival by 40 to 60 ps at SS,
+and the stage aims at 50 ps within 5 ps. Only one macro on each tree net
+changes in a pass, since its change moves the others' leads too. The clock lead
+covers part of the macros' hold time and gives their read paths the same
+margin.
+
+Each gate whose registers then come more than 10 ps early against the mean
+register arrival gets ``BUFx2`` delay stages ahead of it, and each gate whose
+registers come late loses stages or is upsized, up to ``ICGx5``. A gate of
+port registers off the port trees that is still late is fed from an earlier
+tree buffer input within 50 um, through a first stage beside it. Farther taps
+are not taken: with taps 100 um or more away, gates of the replay output stage
+came up to 190 ps late. Each leaf buffer that clocks port registers directly is
+retimed in the same way against the mean arrival of those registers, within
+15 ps. A gate then leads its registers by its own delay only, and the
+constraints model that lead ahead of the tree as a latency on the gates' clock
+pins. The port trees' roots and the macros are retimed once more at the end,
+since the later changes move the mean.
 
 The repair stage first restitches each scan chain so that neighbours share a
 leaf clock net. Within each chain the flip-flops of one clock net are kept
@@ -962,13 +989,26 @@ on the worst path to each endpoint that misses setup by less than 120 ps, in
 two rounds and on at most 5% of the instances, taps included. The twins have
 the same footprint and pins, so every wire stays valid.
 
-The fix stage then repairs slew and load with a 10 ps margin and hold with a
-margin of 5 ps in an ECO round. Every existing cell is locked while the new
-buffers are legalized, so that the guides of the other nets stay valid, except
-the cells that the repairs resized, which would otherwise overlap their
-neighbours. The hold repair may break setup. Held to setup it took sign-off's
-setup at SS from -39.5 to -80.0 ps (runs 23 and 25), because the flow's timing
-sees slack on port inputs where sign-off sees none. Global routing ends
+The second session reads the parasitics ahead of the constraints as well as
+after them, as sign-off does. The port budgets count from the register nearest
+the mean clock arrival when the constraints are read, and on run 23's database
+a session that read the parasitics only after the constraints took another
+register and timed the outputs 27 ps worse than sign-off, which it then matched
+to the picosecond with the parasitics read first.
+
+The fix stage then retimes the port trees' roots and the macros' clocks on the
+routed wires, adding or taking away ``BUFx2`` stages at the end of each chain,
+beside its root or macro buffer, one for each 18 ps off the mean register
+arrival or the macro's 50 ps lead. The wire from the tree stays as it was, so
+that the changed nets are a stage apart. It then repairs slew and load with a
+30% margin, setup without margin, and hold with a margin of 5 ps in an ECO
+round. The repair decides where to buffer from its own estimate of each net:
+with a 10% margin it left run 23's 37 pins over the slew limit, worst on a net of
+104 loads whose wire took the slew from 61 to 335 ps. Every existing cell is
+locked while the new cells are legalized, so that the guides of the other nets
+stay valid, except the cells that the repairs resized, which would otherwise
+overlap their neighbours. The hold repair may break setup. Held to setup it
+took sign-off's setup at SS from -39.5 to -80.0 ps (runs 23 and 25). Global routing ends
 incrementally with guides for the new nets, every wire is then destroyed, and
 the detailed router routes the whole design again along the guides, and its
 antenna check runs again. On run 21 the router first kept the untouched wires. It stopped on a pin

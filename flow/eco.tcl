@@ -24,9 +24,9 @@ foreach net [$block getNets] {
 puts "eco: $renamed nets renamed apart from their instances"
 
 set ::clock_tree_built 1
-read_timing $::env(FLOW_SDC)
-set_flow_dont_use
 set spef $::env(FLOW_STAGE)/5_3_eco.spef
+read_timing $::env(FLOW_SDC) [expr {$::env(FLOW_ECO_STEP) eq "repair" ? $spef : ""}]
+set_flow_dont_use
 
 # Count the endpoints that miss setup and hold
 proc report_misses {} {
@@ -60,7 +60,6 @@ if {$::env(FLOW_ECO_STEP) in {extract extract_eco}} {
   }
   exit
 }
-read_spef $spef
 
 puts "eco: routed timing before the swaps"
 report_routed
@@ -125,11 +124,50 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   }
   set before [llength [$block getInsts]]
 
+  # Retime the port trees' roots and the macros' clocks on the routed wires. The hookup stage
+  # set them with placement parasitics, and routing moves the mean register arrival and each
+  # tree's own arrival by different amounts: run 21's port registers at the west edge came 17 ps
+  # later routed and extracted than placed. Stages are added or taken away at each chain's end,
+  # one for every 18 ps off.
+  source [file join [file dirname [info script]] clock_stages.tcl]
+  set mean [mean_clock_arrival core_clk slow]
+  set retimed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match port_clock_root_* $name]} {
+      set arrivals [lmap pin [clock_sinks [[$inst findITerm Y] getNet]] {clock_arrival $pin}]
+      set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+      set chain port_clock_delay_[string range $name 16 end]
+      set least 0
+    } elseif {[regexp {^macro_clock_buffer_([0-9]+)$} $name -> index]} {
+      set pin [lindex [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"] 0]
+      set offset [expr {50.0 - ($mean - [clock_arrival [get_full_name $pin]])}]
+      set chain macro_clock_stage_$index
+      set least 1
+    } else {
+      continue
+    }
+    set stages 0
+    while {[$block findInst ${chain}_$stages] ne "NULL"} {
+      incr stages
+    }
+    set wanted [expr {max($least, $stages + round(-$offset / $stage_delay))}]
+    puts [format "eco: %s %.1f ps late against its target, %d stages, %d wanted" $name $offset $stages $wanted]
+    incr retimed [resize_chain $chain [$inst findITerm A] $wanted]
+  }
+  puts "eco: $retimed clock chains retimed"
+
   # Repair slew and load on the routed wires first. Run 21's sign-off found 88 pins over the
   # slew limit at SS, mostly data pins of the replay output stage at the west edge, after the
-  # repairs at global route had met it with estimated wires. The margin covers the difference
-  # between this extraction and sign-off's.
-  repair_design -slew_margin 10 -cap_margin 10
+  # repairs at global route had met it with estimated wires. This extraction gives sign-off's
+  # slews, but the repair decides where to buffer from its own estimate of each net: with a
+  # margin of 10%, run 23 kept 37 pins over the limit, worst on a net of 104 loads whose wire
+  # alone took the slew from 61 to 335 ps. With 30%, the same database came out with none.
+  repair_design -slew_margin 30 -cap_margin 10
+
+  # Repair setup with the routed wires before hold. Pin swaps and gate clones are left out on
+  # a routed database.
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 0
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 
   # Free the cells that the repairs resized, since a larger cell overlaps its locked neighbours

@@ -126,11 +126,12 @@ $(FLOW_STAGE)/5_2_routed.odb: $(FLOW_STAGE)/5_1_global.odb flow/route_detail.tcl
 	@mkdir -p $(FLOW_STAGE)/reports
 	$(call flow_run,5_2_routed,flow/route_detail.tcl)
 
-# Scripted fixes on the routed database: extract it, swap Vt on the setup paths, repair hold and
-# route the design again, then extract the result and report its timing. FLOW_ECO_HOLD=0 leaves
-# out the hold round, as on run 21's final database.
+# Scripted fixes on the routed database: extract it, swap Vt on the setup paths, retime the port
+# trees and the macro clocks, repair slew, setup and hold, route the design again, then extract
+# the result and report its timing. FLOW_ECO_HOLD=0 leaves out the round of retiming and
+# repairs, as on run 21's final database.
 FLOW_ECO_HOLD ?= 1
-$(FLOW_STAGE)/5_3_eco.odb: $(FLOW_STAGE)/5_2_routed.odb flow/eco.tcl
+$(FLOW_STAGE)/5_3_eco.odb: $(FLOW_STAGE)/5_2_routed.odb flow/eco.tcl flow/clock_stages.tcl
 	$(call flow_run,5_3_extract,flow/eco.tcl,FLOW_ECO_STEP=extract)
 	$(call flow_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=$(FLOW_ECO_HOLD))
 	$(if $(filter 1,$(FLOW_ECO_HOLD)),$(call flow_run,5_3_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco))

@@ -28,8 +28,12 @@ proc dbu {value} {
   return [expr {round($value * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 }
 
-# Liberty of both corners, the constraints and the wire model
-proc read_timing {sdc} {
+# Liberty of both corners, the constraints and the wire model. With extracted parasitics, they are
+# read ahead of the constraints as well as after them, as sign-off reads them: the port budgets
+# count from the register nearest the mean clock arrival when the constraints are read, and in
+# run 23 a session that read them after the constraints took a register 27 ps from the one that
+# sign-off took, and timed the outputs 27 ps worse than sign-off.
+proc read_timing {sdc {spef {}}} {
   global SLOW_LIB_FILES FAST_LIB_FILES
   source $::env(FLOW_BUILD)/libraries.tcl
   define_corners slow fast
@@ -39,7 +43,13 @@ proc read_timing {sdc} {
   foreach library $FAST_LIB_FILES {
     read_liberty -corner fast $library
   }
+  if {$spef ne ""} {
+    read_spef $spef
+  }
   read_sdc $sdc
+  if {$spef ne ""} {
+    read_spef $spef
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
 
   # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021)
