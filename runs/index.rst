@@ -263,6 +263,24 @@ derate, so every slack is an estimate.
      - 0 router violations
      - 55.7% of the core covered
      - 26-reduced-outline-routed.rst
+   * - 27, port-register trees, from run 21's placement to GDS
+     - GDS and whole sign-off
+     - -13.2 ps (sign-off, SS), -27.6 ps at the replay outputs
+     - -0.10 ns, -1.01 ns at the outputs
+     - -13.8 ps at SS, -12.5 ps at FF (sign-off, one to nine scan inputs)
+     - 0
+     - 0 router violations, ``drc`` passed
+     - 48.9% of the core covered
+     - 27-port-trees-routed.rst
+   * - 28, second fix round on run 27's routed database
+     - fix stage only
+     - -28.1 ps (the flow's reading, 23 endpoints)
+     - -0.25 ns (the flow's reading)
+     - +0.78 ps (the flow's reading)
+     - 0
+     - 0 router violations
+     - not read
+     - 27-port-trees-routed.rst
 
-``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 23, both drawn by
+``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 27, both drawn by
 ``scripts/layout_picture.py``.

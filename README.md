@@ -10,59 +10,61 @@ SystemVerilog for ASAP7 at 1.1 GHz (909 ps) with 17 SRAM macros. The specificati
 
 ![Routed base outline](runs/routed.png)
 
-The picture shows the routed base outline of run 23 (standard-cell density in grey without fill, buffer
+The picture shows the routed base outline of run 27 (standard-cell density in grey without fill, buffer
 banks blue, key macros red, state macros orange, descriptors green, staging purple, pins red on the
 edges).
 
 ## Status
 
 The design is **not signed off**. What is open is listed in `signoff/pending`. The current RTL (commit
-a8de853) was built from synthesis to detailed routing in run 21, with the flow of commit b2c3c84. Run 23
-took run 21's routed database through the fix stage of commit bb99c16, which repairs slew and hold on
-the routed wires and routes the design again whole, and the whole sign-off ran on its final database
-(`signoff run signoff/fmp.toml --record`, 8 jobs, 2 h 20 min):
+a8de853) was built from synthesis to detailed routing in run 21. Run 27 took run 21's repaired placement
+through the clock tree stages of commit 3c6dc1e, which give the port registers trees of their own at
+each edge and retime them, the gates and the macros against the mean register arrival, and through
+routing and the fix stage of commit 38a7e05, which reads the routed parasitics as sign-off does, retimes
+the port trees and macro clocks on the routed wires, and repairs slew, setup and hold. The whole
+sign-off ran on its final database (`signoff run signoff/fmp.toml --record -j 12`, 1 h 42 min):
 
-    SIGNOFF FAIL fmp (not signed off): 24 passed; failed: rtl; open: slack, clocks, electrical
+    SIGNOFF OPEN fmp (not signed off): 24 passed; open: rtl, slack, clocks, electrical
 
-Hold now passes at every corner in both modes. The `rtl` check failed in that run (100 registers
-proved different, 299 registers of the RTL without a partner), while `equiv` and `gatesim` passed on the
-same netlist, and run alone on the same database and checkout it passed 6 of 6 items in 167 s. Its cause
-is not known, the item stands in `signoff/pending`, and the next whole run decides it. Setup at SS and the port registers' clock skew stay
-open, both from one cause: the tree clocks the port registers, worst the replay output stage at the west
-edge, up to 102.5 ps from the mean clock arrival that the port budgets count from. Trees of their own for
-each edge's port registers brought them within 39.2 ps with placement parasitics (run 24), but that work
-is not in the flow and has not been routed. The reduced outline was built once from run 21's final
-database and checked in part (run 26), and its sign-off has not passed. Figures of run 23 are in
-`runs/signoff.csv`.
+Every item that fails is on the pending list. The port registers now lie within 40.6 ps of the mean clock
+arrival at SS (limit 45.5 ps; 102.5 ps in run 23), and what is left open is small: setup -13.2 ps at SS
+(27 endpoints) and -27.6 ps at the replay outputs (126 endpoints), hold -12.5 to -13.8 ps at one to nine
+scan inputs, one pin 1.2 ps over the slew limit, and one register clock pin at 88.3 ps of clock slew at TT
+against 60. The `rtl` check failed again (8,676 registers proved different, 279 registers of the RTL
+without a partner), in the whole run and run alone on the same database, while `equiv` and `gatesim`
+passed on the same netlist; its cause is not known. A second
+round of the fix stage on run 27's routed database met hold in the flow's own reading (run 28), but has not
+been through sign-off. The reduced outline was built once from run 21's final database and checked in
+part (run 26), and its sign-off has not passed. Figures of run 27 are in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func` | 0 | -39.5 ps (185 endpoints, TNS -3.55 ns), `upcall_tready` into `u_upcall.upcall_tdata[64]` through three hold buffers | run 23, sign-off's `slack` |
-| Output setup at SS, `func` | 0 | -55.5 ps at `replay_tdata` (124 endpoints, TNS -2.37 ns), because the replay output stage's registers are clocked up to 102.5 ps after the mean | run 23, sign-off's `slack` |
-| Setup at TT and FF, `func` | 0 | +54.9 ps and +96.2 ps (outputs +13.4 and +46.7 ps) | run 23, sign-off's `slack` |
-| Setup in `shift` at SS, TT and FF | 0 | +236, +422 and +512 ps | run 23, sign-off's `slack` |
-| Hold, `func` and `shift` | 0 | +10.4 ps at SS, +10.8 ps at TT, +3.0 ps at FF, met | run 23, sign-off's `slack` |
-| Slew | 320 ps | 37 pins over at SS (worst 347 ps at `_085180_/C`), 36 at TT, 39 at FF, in both modes | run 23, sign-off's `electrical` |
-| Router violations | 0 | 0 after detailed routing and in the final database; sign-off's `routing` passes | run 23 |
-| Port registers against the mean clock arrival (sign-off's `clocks`) | within 45.5 ps | 102.5 ps at SS (846 of 2,931 over), 82.5 ps at TT, 72.0 ps at FF, worst `u_replay.g_stage[0].entry_data[100]` | run 23 |
-| Power, sustained workload | | 162.3 mW at TT | run 23, sign-off's `power` |
-| Whole sign-off run | SIGNOFF PASS | FAIL, as above; rtl failed, slack, clocks and electrical open | run 23 |
-| Static IR drop | 3% per rail | VDD 1.23% (8.6 mV), VSS 1.52% (10.7 mV) | run 23, sign-off's `ir` |
-| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | `equiv` passes; `rtl` failed in the whole run and passed alone on the same database | run 23 |
-| DRC and LVS | no error beyond a stock block's | both pass | run 23 |
-| SLVT share | at most 25% | 4.4% of 91,028 standard cells | run 23, `make check-targets` |
-| Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.9% of the core covered | run 23, `make check-targets` |
-| Macro clock lead | 40 to 60 ps at SS | 37.4 to 77.8 ps routed and extracted, 7 of 17 within | run 23, `make clock-report` |
-| Clock-gate lead over its registers | | 16.2 to 44.2 ps over 907 gates at SS, routed and extracted | run 23, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps | 114.8 ps at a clone of `u_replay.g_install[3].u_gate` | run 23, `make clock-report` |
-| Scan shift through every chain | every chain shifts | passes on the final netlist (224 s) | run 23, `make scan-shift` |
+| Setup at SS, `func` | 0 | -13.2 ps (27 endpoints, TNS -0.10 ns), `replay_tready` into `u_replay.stage_full` | run 27, sign-off's `slack` |
+| Output setup at SS, `func` | 0 | -27.6 ps at `replay_tdata` (126 endpoints, TNS -1.01 ns), from `u_replay.port_select[8]` | run 27, sign-off's `slack` |
+| Setup at TT and FF, `func` | 0 | +62.1 ps and +96.7 ps (outputs +42.0 and +75.5 ps) | run 27, sign-off's `slack` |
+| Setup in `shift` at SS, TT and FF | 0 | +241, +430 and +516 ps | run 27, sign-off's `slack` |
+| Hold, `func` and `shift` | 0 | -13.8 ps at SS (1 endpoint), -13.5 ps at TT (1), -12.5 ps at FF (9, TNS -0.04 ns), on the scan input of `u_lookup.u_cam.pending_key[41]`; outputs met | run 27, sign-off's `slack` |
+| Slew | 320 ps | 1 pin over at SS (321.2 ps at `u_miss_rx.main_data[16]` SI), none at TT and FF, in both modes | run 27, sign-off's `electrical` |
+| Router violations | 0 | 0 after detailed routing and in the final database; sign-off's `routing` passes | run 27 |
+| Port registers against the mean clock arrival (sign-off's `clocks`) | within 45.5 ps | 40.6 ps at SS, 36.8 ps at TT, 34.2 ps at FF, all 2,931 within, worst `u_miss_rx.main_data[212]` | run 27 |
+| Power, sustained workload | | 162.5 mW at TT | run 27, sign-off's `power` |
+| Whole sign-off run | SIGNOFF PASS | OPEN, as above; rtl, slack, clocks and electrical open | run 27 |
+| Static IR drop | 3% per rail | VDD 1.40% (9.8 mV), VSS 1.54% (10.8 mV) | run 27, sign-off's `ir` |
+| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | `equiv` and `gatesim` pass; `rtl` failed in the whole runs 23 and 27, passed alone on run 23's database and failed alone on run 27's | runs 23 and 27 |
+| DRC and LVS | no error beyond a stock block's | both pass | run 27 |
+| SLVT share | at most 25% | 5.1% of 90,321 standard cells | run 27, `make check-targets` |
+| Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.9% of the core covered | run 27, `make check-targets` |
+| Macro clock lead | 40 to 60 ps at SS | 37.8 to 60.9 ps routed and extracted, 15 of 17 within | run 27, `make clock-report` |
+| Clock-gate lead over its registers | | 16.4 to 44.8 ps over 907 gates at SS, routed and extracted | run 27, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps | 107.6 ps at the gate `u_replay.g_stage[1].u_gate.u_icg` (`make clock-report`, gates included); 88.3 ps at the register `u_miss_rx.main_data[212]` (sign-off's `clocks`, registers only) | run 27 |
+| Scan shift through every chain | every chain shifts | passes on the final netlist (200 s) | run 27, `make scan-shift` |
 | Reduced outline | signed off, pins unchanged | routed clean from run 21's final database; pin comparison passes and rejects its planted faults; setup -105.4 ps at SS, hold -14.3 ps at FF, port registers 121.6 ps from the mean, 6 pins over the slew limit (sign-off's timing checks only); 55.7% of the core covered | run 26 |
 | Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) at the freeze; 39,354 um2 with macros for the current RTL | runs 10 and 19 |
-| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 23 |
-| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 23 |
-| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 23 |
-| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in run 23 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in runs 21 and 23 |
+| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 27 |
+| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 27 |
+| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 27 |
+| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in run 27 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in runs 21, 23 and 27 |
 | Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate`, commit a8de853 |
 
 Timing figures use the fakeram macros' typical-only views with a 10% derate, so they are estimates,
@@ -93,7 +95,7 @@ bytes (finding 7, bench run `upcall_reuse`). The allocator now offers no cell th
 has to read. A park beat held at a bank port, and every upcall read of its bank, could wait without
 bound while park beats entered its channel in every cycle (finding 12, bench run `held_beat`). The
 oldest held beat now claims its channel after eight cycles, and an upcall read waits only for a held
-beat of its own row. Neither change has been synthesized or placed yet.
+beat of its own row. Both changes are in the RTL of commit a8de853, which runs 21, 23 and 27 built.
 
 The synthesized area, macros included, grew from 38,001 um2 at the freeze to 39,103 um2 (runs 14
 and 17). The outlines stay as frozen: a base die of 260.928 x 339.120 um (core 258.768 x 336.960 um)
