@@ -937,12 +937,14 @@ registers come late loses stages or is upsized, up to ``ICGx5``. A gate of
 port registers off the port trees that is still late is fed from an earlier
 tree buffer input within 50 um, through a first stage beside it. Farther taps
 are not taken: with taps 100 um or more away, gates of the replay output stage
-came up to 190 ps late. Each leaf buffer that clocks port registers directly is
+came up to 190 ps late (a first trial of run 27). Each leaf buffer that clocks port registers directly is
 retimed in the same way against the mean arrival of those registers, within
 15 ps. A gate then leads its registers by its own delay only, and the
 constraints model that lead ahead of the tree as a latency on the gates' clock
 pins. The port trees' roots and the macros are retimed once more at the end,
-since the later changes move the mean.
+since the later changes move the mean. Routed and extracted, the port registers
+came within 40.6 ps of the mean at SS, against 102.5 ps with one tree (runs 27
+and 23).
 
 The repair stage first restitches each scan chain so that neighbours share a
 leaf clock net. Within each chain the flip-flops of one clock net are kept

@@ -179,7 +179,7 @@ proc retime_port_roots {} {
     set changed 0
     dict for {edge record} $port_roots {
       lassign $record root source stages
-      set arrivals [lsort -real [lmap pin [clock_sinks [[$root findITerm Y] getNet]] {clock_arrival $pin}]]
+      set arrivals [port_tree_arrivals $root]
       set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
       puts [format "hookup: %d port registers on port_clock_%s, %.1f ps off the mean on average, %.1f to %.1f, through %d stages" \
         [llength $arrivals] $edge $offset [expr {[lindex $arrivals 0] - $mean}] [expr {[lindex $arrivals end] - $mean}] $stages]
@@ -261,7 +261,7 @@ foreach inst [$block getInsts] {
 
 # Buffers and gates below the port trees' roots. They stay on their trees: fed from the main
 # tree instead, the gates of the replay output stage at the west edge came up to 190 ps late,
-# on taps that stood 100 um or more away.
+# on taps that stood 100 um or more away (a first trial of run 27).
 proc port_tree_cells {} {
   set found {}
   foreach root [[ord::get_db_block] getInsts] {
@@ -400,7 +400,6 @@ set register_mean [mean_clock_arrival core_clk slow]
 puts [format "hookup: mean register arrival %.1f ps at SS" $register_mean]
 set taps [tree_taps]
 set driver_masters [lmap size {4 5 6f 8 10 12} {[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L}]
-set target_lead 50.0
 
 # Place the macro buffers beside the clock pins, on the channel side
 set macros {}
@@ -432,9 +431,7 @@ foreach inst [$block getInsts] {
 
 proc macro_lead {record} {
   global register_mean
-  set index [dict get $record index]
-  set pin [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"]
-  return [expr {$register_mean - [clock_arrival [get_full_name $pin]]}]
+  return [macro_clock_lead [dict get $record index] $register_mean]
 }
 settle
 

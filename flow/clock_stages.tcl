@@ -63,8 +63,30 @@ proc build_stages {name iterm source count {at {}}} {
   }
   $iterm connect $source
 }
-# Delay of a stage at SS, in ps
+# Delay of a stage at SS, and the lead of each macro's clock over the mean register arrival, in ps
 set stage_delay 18.0
+set target_lead 50.0
+
+# Number of stages in a chain that build_stages made
+proc chain_length {name} {
+  set block [ord::get_db_block]
+  set stages 0
+  while {[$block findInst ${name}_$stages] ne "NULL"} {
+    incr stages
+  }
+  return $stages
+}
+
+# Clock arrivals at SS of the registers below a port tree's root, in rising order
+proc port_tree_arrivals {root} {
+  return [lsort -real [lmap pin [clock_sinks [[$root findITerm Y] getNet]] {clock_arrival $pin}]]
+}
+
+# Lead of a macro's clock pin, on the net macro_clock_INDEX, over a mean register arrival
+proc macro_clock_lead {index mean} {
+  set pin [lindex [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"] 0]
+  return [expr {$mean - [clock_arrival [get_full_name $pin]]}]
+}
 
 # Register clock pins below a clock net, through buffers and clock gates
 proc clock_sinks {net} {
@@ -92,10 +114,7 @@ proc clock_sinks {net} {
 # that change here are a stage apart, well under a micron.
 proc resize_chain {name iterm count} {
   set block [ord::get_db_block]
-  set stages 0
-  while {[$block findInst ${name}_$stages] ne "NULL"} {
-    incr stages
-  }
+  set stages [chain_length $name]
   if {$count == $stages} {
     return 0
   }

@@ -128,7 +128,7 @@ detailed_placement
 # (run 21). The tree builder takes a gate for a leaf like a register, so on a tree shared with
 # registers the gated registers come later by the gate's delay. Port registers more than 30 um
 # from their edge stay on the main tree, which reaches the core's inner area near the mean, since
-# a few scattered registers on a tree of their own got nets 100 um wide.
+# a few scattered registers on a tree of their own got nets 100 um wide (run 24).
 set clock_net [[$block findBTerm clk] getNet]
 set die [$block getDieArea]
 set edges {}
@@ -225,8 +225,8 @@ proc leaf_buffer {inst} {
 # Move each leaf buffer that stands more than 20 um from the middle of its registers and gates
 # there. The tree builder left the leaf buffer of 23 gates of the replay output stage at the
 # west edge 100 to 140 um north of them, and their registers came 77 ps late with a clock slew
-# of 408 ps. The long wire then carries the buffer's input alone, and the next step splits the
-# net above it where it has grown long.
+# of 408 ps (run 24). The long wire then carries the buffer's input alone, and the next step
+# splits the net above it where it has grown long.
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![leaf_buffer $inst]} {

@@ -135,22 +135,18 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match port_clock_root_* $name]} {
-      set arrivals [lmap pin [clock_sinks [[$inst findITerm Y] getNet]] {clock_arrival $pin}]
+      set arrivals [port_tree_arrivals $inst]
       set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
       set chain port_clock_delay_[string range $name 16 end]
       set least 0
     } elseif {[regexp {^macro_clock_buffer_([0-9]+)$} $name -> index]} {
-      set pin [lindex [get_pins -of_objects [get_nets macro_clock_$index] -filter "direction == input"] 0]
-      set offset [expr {50.0 - ($mean - [clock_arrival [get_full_name $pin]])}]
+      set offset [expr {$target_lead - [macro_clock_lead $index $mean]}]
       set chain macro_clock_stage_$index
       set least 1
     } else {
       continue
     }
-    set stages 0
-    while {[$block findInst ${chain}_$stages] ne "NULL"} {
-      incr stages
-    }
+    set stages [chain_length $chain]
     set wanted [expr {max($least, $stages + round(-$offset / $stage_delay))}]
     puts [format "eco: %s %.1f ps late against its target, %d stages, %d wanted" $name $offset $stages $wanted]
     incr retimed [resize_chain $chain [$inst findITerm A] $wanted]
@@ -162,7 +158,8 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   # repairs at global route had met it with estimated wires. This extraction gives sign-off's
   # slews, but the repair decides where to buffer from its own estimate of each net: with a
   # margin of 10%, run 23 kept 37 pins over the limit, worst on a net of 104 loads whose wire
-  # alone took the slew from 61 to 335 ps. With 30%, the same database came out with none.
+  # alone took the slew from 61 to 335 ps. With 30%, the same database read none in the repair's
+  # own estimate, and run 27 kept one pin 1.2 ps over at sign-off.
   repair_design -slew_margin 30 -cap_margin 10
 
   # Repair setup with the routed wires before hold. Pin swaps and gate clones are left out on

@@ -32,13 +32,14 @@ if {$tree} {
 }
 
 # Read the Liberty of both corners and of the typical one, whose clock-pin slew is judged. The
-# typical files are the slow corner's with the TT process, and the macros' views, which are
-# typical only, stay as they are.
+# flow's typical list is the one that the hand-off's typical timing model reads.
 source $::env(FLOW_BUILD)/libraries.tcl
 define_corners slow fast typical
 foreach library $SLOW_LIB_FILES {
   read_liberty -corner slow $library
-  read_liberty -corner typical [string map {_SS_ _TT_} $library]
+}
+foreach library $TYPICAL_LIB_FILES {
+  read_liberty -corner typical $library
 }
 foreach library $FAST_LIB_FILES {
   read_liberty -corner fast $library
