@@ -2,11 +2,18 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+# The first round repairs the routed database, and the second repairs the first round's result
+# once it is routed and extracted again. A third round only swaps Vt on the second round's
+# extracted result, which needs no new wires.
+set fix_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set input [lindex {5_2_routed 5_3_eco 5_4_eco} [expr {$fix_round - 1}]]
+set output [lindex {5_3_eco 5_4_eco 5_5_eco} [expr {$fix_round - 1}]]
+
 # Extract the routed database, or the fix stage's own once a hold repair has routed it again
 if {$::env(FLOW_ECO_STEP) eq "extract_eco"} {
-  read_db $::env(FLOW_STAGE)/5_3_eco.odb
+  read_db $::env(FLOW_STAGE)/$output.odb
 } else {
-  read_db $::env(FLOW_STAGE)/5_2_routed.odb
+  read_db $::env(FLOW_STAGE)/$input.odb
 }
 set block [ord::get_db_block]
 
@@ -24,8 +31,9 @@ foreach net [$block getNets] {
 puts "eco: $renamed nets renamed apart from their instances"
 
 set ::clock_tree_built 1
-set spef $::env(FLOW_STAGE)/5_3_eco.spef
+set spef $::env(FLOW_STAGE)/[lindex {5_3_eco 5_3_eco 5_4_eco} [expr {$fix_round - 1}]].spef
 read_timing $::env(FLOW_SDC) [expr {$::env(FLOW_ECO_STEP) eq "repair" ? $spef : ""}]
+set spef_out $::env(FLOW_STAGE)/$output.spef
 set_flow_dont_use
 
 # Count the endpoints that miss setup and hold
@@ -52,9 +60,9 @@ proc report_routed {} {
 if {$::env(FLOW_ECO_STEP) in {extract extract_eco}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  write_spef $spef_out
   if {$::env(FLOW_ECO_STEP) eq "extract_eco"} {
-    read_spef $spef
+    read_spef $spef_out
     puts "eco: routed timing after the hold repair"
     report_routed
   }
@@ -112,6 +120,19 @@ foreach round {1 2} {
   set limit [expr {$limit - [swap_round 120 $limit]}]
 }
 
+# Swap on the next worst paths too in the third round, until a pass swaps nothing. On run 29 the
+# replay outputs missed by up to 25 ps through LVT cells of the read pointer's side of the output
+# multiplexer, after the second round had swapped those of its data side.
+if {$fix_round == 3} {
+  foreach round {3 4 5 6} {
+    set swapped [swap_round 120 $limit]
+    set limit [expr {$limit - $swapped}]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
 # Repair slew and hold in an ECO round when asked to (FLOW_ECO_HOLD=1). Every existing cell is locked
 # while the new buffers are legalized, so that the guides of the other nets stay valid.
 if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
@@ -153,6 +174,10 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   }
   puts "eco: $retimed clock chains retimed"
 
+  if {$fix_round == 2} {
+    source [file join [file dirname [info script]] eco_clocks.tcl]
+  }
+
   # Repair slew and load on the routed wires first. Run 21's sign-off found 88 pins over the
   # slew limit at SS, mostly data pins of the replay output stage at the west edge, after the
   # repairs at global route had met it with estimated wires. This extraction gives sign-off's
@@ -162,9 +187,14 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   # own estimate, and run 27 kept one pin 1.2 ps over at sign-off.
   repair_design -slew_margin 30 -cap_margin 10
 
-  # Repair setup with the routed wires before hold. Pin swaps and gate clones are left out on
-  # a routed database.
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 0
+  # Repair setup with the routed wires before hold. The first round leaves out pin swaps and
+  # gate clones on the routed database. The second may use them, since every wire is routed again
+  # below in any case.
+  if {$fix_round == 1} {
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin 0
+  } else {
+    repair_timing -setup -setup_margin 0
+  }
   repair_timing -hold -hold_margin 5 -allow_setup_violations
 
   # Free the cells that the repairs resized, since a larger cell overlaps its locked neighbours
@@ -198,8 +228,8 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   }
   puts "eco: [expr {[llength [$block getInsts]] - $before}] slew and hold buffers, $destroyed nets routed again"
   set_routing_layers -signal M2-M7 -clock M6-M7
-  detailed_route -output_drc $::env(FLOW_STAGE)/reports/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $::env(FLOW_STAGE)/reports/5_3_antennas.rpt
+  detailed_route -output_drc $::env(FLOW_STAGE)/reports/${output}_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $::env(FLOW_STAGE)/reports/${output}_antennas.rpt
 }
 
 # Count the SLVT cells, then read the extracted wires again, since a swap changes the pins' load
@@ -218,4 +248,4 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   report_routed
 }
 
-write_db $::env(FLOW_STAGE)/5_3_eco.odb
+write_db $::env(FLOW_STAGE)/$output.odb

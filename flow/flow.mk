@@ -115,7 +115,7 @@ $(FLOW_STAGE)/4_3_repaired.odb: $(FLOW_STAGE)/4_2_hookup.odb flow/cts_repair.tcl
 flow-cts: $(FLOW_STAGE)/4_3_repaired.odb
 
 # Routing stages, and every stage after them, at the routing thread count
-$(FLOW_STAGE)/5_1_global.odb $(FLOW_STAGE)/5_2_routed.odb $(FLOW_STAGE)/5_3_eco.odb \
+$(FLOW_STAGE)/5_1_global.odb $(FLOW_STAGE)/5_2_routed.odb $(FLOW_STAGE)/5_3_eco.odb $(FLOW_STAGE)/5_4_eco.odb $(FLOW_STAGE)/5_5_eco.odb \
 $(FLOW_STAGE)/6_final.odb $(FLOW_STAGE)/6_final.gds handoff: private STAGE_THREADS = $(ROUTE_THREADS)
 
 $(FLOW_STAGE)/5_1_global.odb: $(FLOW_STAGE)/4_3_repaired.odb flow/route_global.tcl
@@ -136,11 +136,22 @@ $(FLOW_STAGE)/5_3_eco.odb: $(FLOW_STAGE)/5_2_routed.odb flow/eco.tcl flow/clock_
 	$(call flow_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=$(FLOW_ECO_HOLD))
 	$(if $(filter 1,$(FLOW_ECO_HOLD)),$(call flow_run,5_3_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco))
 
-flow-route: $(FLOW_STAGE)/5_3_eco.odb
+# A second round on the first round's routed and extracted result. It also moves far clock pins
+# to a nearer leaf, splits clock nets with slow clock slew, and delays the clocks of registers
+# that miss setup from an input port.
+$(FLOW_STAGE)/5_4_eco.odb: $(FLOW_STAGE)/5_3_eco.odb flow/eco.tcl flow/eco_clocks.tcl flow/clock_stages.tcl
+	$(call flow_run,5_4_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=1 FLOW_ECO_ROUND=2)
+	$(call flow_run,5_4_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco FLOW_ECO_ROUND=2)
+
+# Vt swaps alone on the second round's extracted result, which keeps every wire
+$(FLOW_STAGE)/5_5_eco.odb: $(FLOW_STAGE)/5_4_eco.odb flow/eco.tcl
+	$(call flow_run,5_5_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=0 FLOW_ECO_ROUND=3)
+
+flow-route: $(FLOW_STAGE)/5_5_eco.odb
 
 # Fill, the final database and its views, then the GDS merged by the flow's KLayout script
-$(FLOW_STAGE)/6_final.odb: $(FLOW_STAGE)/5_3_eco.odb flow/finish.tcl
-	$(call flow_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_3_eco)
+$(FLOW_STAGE)/6_final.odb: $(FLOW_STAGE)/5_5_eco.odb flow/finish.tcl
+	$(call flow_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_5_eco)
 
 $(FLOW_STAGE)/6_final.gds: $(FLOW_STAGE)/6_final.odb
 	$(ORFS) RESULTS_DIR=$(FLOW_STAGE) OBJECTS_DIR=$(FLOW_STAGE)/objects LOG_DIR=$(FLOW_STAGE)/logs \
@@ -182,8 +193,8 @@ TARGETS_BUILD = $(CURDIR)/build/targets
 TARGETS_DATABASE ?= $(FLOW_STAGE)/6_final.odb
 # The clock report reads the routed database with the parasitics that the routed fix stage
 # extracted
-CLOCK_DATABASE ?= $(FLOW_STAGE)/5_3_eco.odb
-CLOCK_SPEF ?= $(FLOW_STAGE)/5_3_eco.spef
+CLOCK_DATABASE ?= $(FLOW_STAGE)/5_5_eco.odb
+CLOCK_SPEF ?= $(FLOW_STAGE)/5_4_eco.spef
 
 .PHONY: scan-shift scan-shift-fault check-targets check-targets-fault clock-report clock-report-fault
 

@@ -77,7 +77,7 @@ $(REDUCED_STAGE)/4_3_repaired.odb: $(REDUCED_STAGE)/4_2_hookup.odb flow/cts_repa
 flow-reduced-cts: $(REDUCED_STAGE)/4_3_repaired.odb
 
 # Routing stages, and every stage after them, at the routing thread count as in the base
-$(REDUCED_STAGE)/5_1_global.odb $(REDUCED_STAGE)/5_2_routed.odb $(REDUCED_STAGE)/5_3_eco.odb \
+$(REDUCED_STAGE)/5_1_global.odb $(REDUCED_STAGE)/5_2_routed.odb $(REDUCED_STAGE)/5_3_eco.odb $(REDUCED_STAGE)/5_4_eco.odb $(REDUCED_STAGE)/5_5_eco.odb \
 $(REDUCED_STAGE)/6_final.odb $(REDUCED_STAGE)/6_final.gds handoff-reduced: private STAGE_THREADS = $(ROUTE_THREADS)
 
 $(REDUCED_STAGE)/5_1_global.odb: $(REDUCED_STAGE)/4_3_repaired.odb flow/route_global.tcl
@@ -93,11 +93,18 @@ $(REDUCED_STAGE)/5_3_eco.odb: $(REDUCED_STAGE)/5_2_routed.odb flow/eco.tcl
 	$(call reduced_run,5_3_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=$(FLOW_ECO_HOLD))
 	$(if $(filter 1,$(FLOW_ECO_HOLD)),$(call reduced_run,5_3_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco))
 
-flow-reduced-route: $(REDUCED_STAGE)/5_3_eco.odb
+$(REDUCED_STAGE)/5_4_eco.odb: $(REDUCED_STAGE)/5_3_eco.odb flow/eco.tcl flow/eco_clocks.tcl flow/clock_stages.tcl
+	$(call reduced_run,5_4_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=1 FLOW_ECO_ROUND=2)
+	$(call reduced_run,5_4_extract_eco,flow/eco.tcl,FLOW_ECO_STEP=extract_eco FLOW_ECO_ROUND=2)
+
+$(REDUCED_STAGE)/5_5_eco.odb: $(REDUCED_STAGE)/5_4_eco.odb flow/eco.tcl
+	$(call reduced_run,5_5_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=0 FLOW_ECO_ROUND=3)
+
+flow-reduced-route: $(REDUCED_STAGE)/5_5_eco.odb
 
 # Fill, the final database and its views, then the GDS
-$(REDUCED_STAGE)/6_final.odb: $(REDUCED_STAGE)/5_3_eco.odb flow/finish.tcl
-	$(call reduced_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_3_eco)
+$(REDUCED_STAGE)/6_final.odb: $(REDUCED_STAGE)/5_5_eco.odb flow/finish.tcl
+	$(call reduced_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_5_eco)
 
 $(REDUCED_STAGE)/6_final.gds: $(REDUCED_STAGE)/6_final.odb
 	$(ORFS) RESULTS_DIR=$(REDUCED_STAGE) OBJECTS_DIR=$(REDUCED_STAGE)/objects LOG_DIR=$(REDUCED_STAGE)/logs \
@@ -155,7 +162,7 @@ check-pins: compare-pins compare-pins-fault
 # checks on its final database. Each runs even if one before it failed, and the target fails if
 # any of them did.
 REDUCED_CHECKS = TARGETS_DATABASE=$(REDUCED_STAGE)/6_final.odb TARGETS_BUILD=$(CURDIR)/build/targets/reduced \
-                 CLOCK_DATABASE=$(REDUCED_STAGE)/5_3_eco.odb CLOCK_SPEF=$(REDUCED_STAGE)/5_3_eco.spef
+                 CLOCK_DATABASE=$(REDUCED_STAGE)/5_5_eco.odb CLOCK_SPEF=$(REDUCED_STAGE)/5_4_eco.spef
 
 signoff-reduced: flow-reduced
 	@mkdir -p build/signoff
