@@ -186,10 +186,10 @@ outline into ``build/flow/reduced/views``:
 
 The chip's tree drives ``clk`` and ``apb_pclk`` at the block's pins. It must
 arrive so early that the block's mean register arrival meets the chip's
-registers. On the base outline of run 27 (routed and extracted, fakeram views
-typical only, so estimates), the mean register arrival of ``clk`` is 425.8 ps at
-SS and 264.2 ps at FF, and that of ``apb_pclk`` 103.4 ps and 58.0 ps
-(``make clock-report``). Take the
+registers. On the base outline of run 29 (routed and extracted, fakeram views
+typical only, so estimates), the mean register arrival of ``clk`` is 425.1 ps at
+SS, 322.1 ps at TT and 263.5 ps at FF, and that of ``apb_pclk`` 103.3, 74.0 and
+57.9 ps (sign-off's ``clocks``). Take the
 figures of the final database from its timing models, which carry the
 latencies.
 

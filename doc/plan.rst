@@ -1020,6 +1020,37 @@ clear. Routed again whole, the same database came out clean in 54 minutes at 4
 threads (run 22). A third session extracts the result and reports its timing at
 both corners. You can leave the hold round out with FLOW_ECO_HOLD=0.
 
+A second round of the same stage runs on the first round's routed and extracted
+result, because the hold repair works on wires that are then routed again: run
+27's first round met hold on its own estimate and sign-off still found -13.8 ps.
+The second round may also swap pins and clone gates, since every wire is routed
+again anyway, and it adds three clock fixes ahead of its repairs
+(``flow/eco_clocks.tcl``):
+
+- A register clock pin more than 40 um from its leaf buffer is moved to the
+  nearest leaf of the same tree whose arrival is within 15 ps. Run 27 had one
+  west port register 106 um from its leaf, at 88.3 ps of clock slew at TT.
+- A clock net whose slowest clock pin sees more than 60 ps of slew at SS has its
+  farther half moved to a copy of its driver, fed from the same net, so that the
+  tree keeps its depth. On run 27's database this split six nets of the port
+  trees' gated branches, one of them with 22 clock gates of the replay output
+  stage and 114.7 ps.
+- A register that misses setup from an input port gets ``BUFx2`` stages ahead
+  of its clock pin, one for each 18 ps that it misses by, as long as its hold at
+  D keeps 10 ps and its own launched paths lose at most 20 ps, which the setup
+  repair then wins back by sizing. The registers that take ``replay_tready``
+  (the output stage's full flag, its valid and the copies of its read pointer)
+  were clocked up to 61 ps before the mean register arrival. With one stage on
+  each of the seven that missed, the repair left the replay outputs 3.3 ps short
+  on the estimated wires, against 27.5 ps before the round (run 29).
+
+A third round only swaps LVT cells for their SLVT twins on the second round's
+extracted result, on the worst path to each endpoint that misses, until a pass
+swaps nothing. It keeps every wire, so the second round's extraction still
+serves. After the second round's routing, run 29's replay outputs missed by
+25.2 ps at sign-off, most of it on the wire of one read-pointer copy's 65 loads,
+and hold, slew and clock-pin slew were met.
+
 Floorplan
 ---------
 

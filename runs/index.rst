@@ -281,6 +281,33 @@ derate, so every slack is an estimate.
      - 0 router violations
      - not read
      - 27-port-trees-routed.rst
+   * - 29, second fix round with clock fixes and a Vt swap round, on run 27's first round
+     - GDS and whole sign-off
+     - -4.2 ps (sign-off, SS), -25.2 ps at the replay outputs
+     - -0.011 ns, -0.46 ns at the outputs
+     - met at every corner (sign-off), +2.9 ps at FF
+     - 0
+     - 0 router violations, ``drc`` passed
+     - 48.9% of the core covered
+     - 29-second-fix-round.rst
+   * - 30, run 29's round with the select nets of late outputs split
+     - fix stages only
+     - -19.6 ps (the flow's reading, 26 endpoints, outputs)
+     - -0.22 ns (the flow's reading)
+     - -0.16 ps (the flow's reading, 1 endpoint)
+     - 0
+     - 0 router violations
+     - not read
+     - 29-second-fix-round.rst
+   * - 31, reduced outline from run 27's final database
+     - clock tree stages, stopped in detailed routing
+     - -67.0 ps (placement parasitics)
+     - -1.16 ns
+     - met (placement parasitics)
+     - not read
+     - not run
+     - not read
+     - 29-second-fix-round.rst
 
-``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 27, both drawn by
+``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 29, both drawn by
 ``scripts/layout_picture.py``.

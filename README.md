@@ -18,53 +18,55 @@ edges).
 
 The design is **not signed off**. What is open is listed in `signoff/pending`. The current RTL (commit
 a8de853) was built from synthesis to detailed routing in run 21. Run 27 took run 21's repaired placement
-through the clock tree stages of commit 3c6dc1e, which give the port registers trees of their own at
-each edge and retime them, the gates and the macros against the mean register arrival, and through
-routing and the fix stage of commit 38a7e05, which reads the routed parasitics as sign-off does, retimes
-the port trees and macro clocks on the routed wires, and repairs slew, setup and hold. The whole
-sign-off ran on its final database (`signoff run signoff/fmp.toml --record -j 12`, 1 h 42 min):
+through the clock tree stages of commit 3c6dc1e (port-register trees at each edge, gates and macros
+retimed against the mean register arrival), routing and the first fix round of commit 38a7e05. Run 29
+took run 27's first fix round through the second fix round and the Vt swap round of commit 50aa36e,
+which move far clock pins to a nearer leaf, split clock nets with slow clock slew, delay the clocks of
+registers that miss setup from an input port, repair again and route the design again, then swap Vt on
+the extracted result. The whole sign-off ran on its final database (`signoff run signoff/fmp.toml
+--record -j 10`, 1 h 42 min):
 
-    SIGNOFF OPEN fmp (not signed off): 24 passed; open: rtl, slack, clocks, electrical
+    SIGNOFF FAIL fmp (not signed off): 24 passed; failed: clocks, electrical; open: rtl, slack
 
-Every item that fails is on the pending list. The port registers now lie within 40.6 ps of the mean clock
-arrival at SS (limit 45.5 ps; 102.5 ps in run 23), and what is left open is small: setup -13.2 ps at SS
-(27 endpoints) and -27.6 ps at the replay outputs (126 endpoints), hold -12.5 to -13.8 ps at one to nine
-scan inputs, one pin 1.2 ps over the slew limit, and one register clock pin at 88.3 ps of clock slew at TT
-against 60. The `rtl` check failed again (8,676 registers proved different, 279 registers of the RTL
-without a partner), in the whole run and run alone on the same database, while `equiv` and `gatesim`
-passed on the same netlist; its cause is not known. A second
-round of the fix stage on run 27's routed database met hold in the flow's own reading (run 28), but has not
-been through sign-off. The reduced outline was built once from run 21's final database and checked in
-part (run 26), and its sign-off has not passed. Figures of run 27 are in `runs/signoff.csv`.
+`clocks` and `electrical` failed only because their pending rows had nothing left under them: hold,
+slew, port-register skew and clock-pin slew are now met at every corner in both modes, and the rows are
+removed. What is open is setup -4.2 ps at SS on three registers that take `replay_tready`, -25.2 ps at
+the replay outputs (42 endpoints), and the `rtl` check, whose verdict on one netlist changes with its
+random draw: on run 27's database it failed with the default draw and passed all six items with
+`--seed 2`. It is listed as a fault of the command, and `equiv` and `gatesim` pass. Run 27's clock tree
+stages predate the hookup's tap-marking fix, so a rebuild from synthesis with the committed flow gives
+other trees than run 29's. The reduced outline was built once from run 21's final database and checked in
+part (run 26); a new layout from run 27's final database reached the clock trees (run 31) and was
+stopped, and its sign-off has not passed. Figures of run 29 are in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func` | 0 | -13.2 ps (27 endpoints, TNS -0.10 ns), `replay_tready` into `u_replay.stage_full` | run 27, sign-off's `slack` |
-| Output setup at SS, `func` | 0 | -27.6 ps at `replay_tdata` (126 endpoints, TNS -1.01 ns), from `u_replay.port_select[8]` | run 27, sign-off's `slack` |
-| Setup at TT and FF, `func` | 0 | +62.1 ps and +96.7 ps (outputs +42.0 and +75.5 ps) | run 27, sign-off's `slack` |
-| Setup in `shift` at SS, TT and FF | 0 | +241, +430 and +516 ps | run 27, sign-off's `slack` |
-| Hold, `func` and `shift` | 0 | -13.8 ps at SS (1 endpoint), -13.5 ps at TT (1), -12.5 ps at FF (9, TNS -0.04 ns), on the scan input of `u_lookup.u_cam.pending_key[41]`; outputs met | run 27, sign-off's `slack` |
-| Slew | 320 ps | 1 pin over at SS (321.2 ps at `u_miss_rx.main_data[16]` SI), none at TT and FF, in both modes | run 27, sign-off's `electrical` |
-| Router violations | 0 | 0 after detailed routing and in the final database; sign-off's `routing` passes | run 27 |
-| Port registers against the mean clock arrival (sign-off's `clocks`) | within 45.5 ps | 40.6 ps at SS, 36.8 ps at TT, 34.2 ps at FF, all 2,931 within, worst `u_miss_rx.main_data[212]` | run 27 |
-| Power, sustained workload | | 162.5 mW at TT | run 27, sign-off's `power` |
-| Whole sign-off run | SIGNOFF PASS | OPEN, as above; rtl, slack, clocks and electrical open | run 27 |
-| Static IR drop | 3% per rail | VDD 1.40% (9.8 mV), VSS 1.54% (10.8 mV) | run 27, sign-off's `ir` |
-| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | `equiv` and `gatesim` pass; `rtl` failed in the whole runs 23 and 27, passed alone on run 23's database and failed alone on run 27's | runs 23 and 27 |
-| DRC and LVS | no error beyond a stock block's | both pass | run 27 |
-| SLVT share | at most 25% | 5.1% of 90,321 standard cells | run 27, `make check-targets` |
-| Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.9% of the core covered | run 27, `make check-targets` |
-| Macro clock lead | 40 to 60 ps at SS | 37.8 to 60.9 ps routed and extracted, 15 of 17 within | run 27, `make clock-report` |
-| Clock-gate lead over its registers | | 16.4 to 44.8 ps over 907 gates at SS, routed and extracted | run 27, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps | 107.6 ps at the gate `u_replay.g_stage[1].u_gate.u_icg` (`make clock-report`, gates included); 88.3 ps at the register `u_miss_rx.main_data[212]` (sign-off's `clocks`, registers only) | run 27 |
-| Scan shift through every chain | every chain shifts | passes on the final netlist (200 s) | run 27, `make scan-shift` |
+| Setup at SS, `func` | 0 | -4.2 ps (3 endpoints, TNS -0.011 ns), `replay_tready` into `u_replay.port_select[1]` | run 29, sign-off's `slack` |
+| Output setup at SS, `func` | 0 | -25.2 ps at `replay_tdata` (42 endpoints, TNS -0.46 ns), from `u_replay.port_select[8]` | run 29, sign-off's `slack` |
+| Setup at TT and FF, `func` | 0 | +37.4 ps and +68.3 ps, both at the replay outputs | run 29, sign-off's `slack` |
+| Setup in `shift` at SS, TT and FF | 0 | +240, +426 and +518 ps | run 29, sign-off's `slack` |
+| Hold, `func` and `shift` | 0 | +9.2 ps at SS, +8.4 ps at TT, +2.9 ps at FF; outputs met | run 29, sign-off's `slack` |
+| Slew | 320 ps | none over at SS, TT and FF in both modes (worst 261.7 ps at SS) | run 29, sign-off's `electrical` |
+| Router violations | 0 | 0 after each detailed routing and in the final database; sign-off's `routing` passes | run 29 |
+| Port registers against the mean clock arrival (sign-off's `clocks`) | within 45.5 ps | 42.1 ps at SS, 30.5 ps at TT, 24.7 ps at FF, all 2,931 within, worst `u_replay.replay_tvalid` | run 29 |
+| Power, sustained workload | | 162.6 mW at TT | run 29, sign-off's `power` |
+| Whole sign-off run | SIGNOFF PASS | FAIL on two stale pending rows, now removed; rtl and slack open, as above | run 29 |
+| Static IR drop | 3% per rail | VDD 1.39% (9.8 mV), VSS 1.37% (9.6 mV) | run 29, sign-off's `ir` |
+| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | `equiv` and `gatesim` pass; `rtl` passed on run 27's database with `--seed 2` and failed with the default draw and `--seed 3`, and failed in run 29's whole run | runs 27 and 29 |
+| DRC and LVS | no error beyond a stock block's | both pass | run 29 |
+| SLVT share | at most 25% | 5.6% of 90,419 standard cells | run 29, `scripts/check_targets.tcl` |
+| Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.9% of the core covered | run 29, `scripts/check_targets.tcl` |
+| Macro clock lead | 40 to 60 ps at SS | 37.4 to 58.2 ps routed and extracted, 15 of 17 within | run 29, `scripts/clock_report.tcl` |
+| Clock-gate lead over its registers | | 16.4 to 44.2 ps over 907 gates at SS, routed and extracted | run 29, `scripts/clock_report.tcl` |
+| Clock-pin slew at TT | at most 60 ps | 45.4 ps at `u_lookup.u_cam.pending_key[100]`, gates included | run 29, `scripts/clock_report.tcl` and sign-off's `clocks` |
+| Scan shift through every chain | every chain shifts | passes on the final netlist (175 s) | run 29, `scripts/scan_shift` |
 | Reduced outline | signed off, pins unchanged | routed clean from run 21's final database; pin comparison passes and rejects its planted faults; setup -105.4 ps at SS, hold -14.3 ps at FF, port registers 121.6 ps from the mean, 6 pins over the slew limit (sign-off's timing checks only); 55.7% of the core covered | run 26 |
 | Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) at the freeze; 39,354 um2 with macros for the current RTL | runs 10 and 19 |
-| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 27 |
-| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 27 |
-| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in run 27 |
-| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in run 27 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in runs 21, 23 and 27 |
+| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in runs 27 and 29 |
+| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in runs 27 and 29 |
+| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in runs 27 and 29 |
+| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in runs 27 and 29 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in runs 21, 23, 27 and 29 |
 | Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate`, commit a8de853 |
 
 Timing figures use the fakeram macros' typical-only views with a 10% derate, so they are estimates,
