@@ -61,8 +61,10 @@ Results
 ``clocks`` and ``electrical`` failed only on their pending rows, under which
 nothing failed any more: every port register lies within 45.5 ps of the mean,
 no clock pin is over 60 ps at TT and no pin is over the slew limit. The rows
-are removed. ``signoff run --only clocks,electrical,slack`` with the corrected
-list is recorded below.
+are removed. Run again on the same database with the corrected list
+(``signoff run signoff/fmp.toml --only clocks,electrical,slack -j 12``, 63 min),
+``clocks`` passed 16 of 16 items, ``electrical`` 13 of 13, and ``slack`` stayed
+open on the two setup items below.
 
 .. list-table::
    :header-rows: 1
