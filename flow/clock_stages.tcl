@@ -63,7 +63,9 @@ proc build_stages {name iterm source count {at {}}} {
   }
   $iterm connect $source
 }
-# Delay of a stage at SS, and the lead of each macro's clock over the mean register arrival, in ps
+
+# Delay of a stage at SS, and how far each macro's clock comes ahead of the mean register
+# arrival, in ps
 set stage_delay 18.0
 set target_lead 50.0
 
