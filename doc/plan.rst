@@ -617,8 +617,8 @@ Bank reads are issued from the registered occupancy of an output queue of four
 beats. The queue head moves into an output stage of two entries whenever an
 entry is free. An entry loads only on registered state, so no wide register's
 load depends on ``replay_tready``. The port shows the entry that a read pointer
-selects, through one 2:1 multiplexer per bit. The pointer is kept in 14 copies,
-and each copy selects 32 port bits that lie next to each other along the west
+selects, through one 2:1 multiplexer per bit. The pointer is kept in 27 copies,
+and each copy selects 16 port bits that lie next to each other along the west
 edge. Each copy toggles from its own output, so that synthesis cannot merge
 the copies. ``replay_tready`` reaches only the flip-flops in the next table. It
 never reaches a macro, a clock gate or the load of a wide register. The port
@@ -632,7 +632,7 @@ behaves as it did with a port register and a skid register, beat for beat.
      - Bits
      - Use
    * - ``port_select``
-     - 14
+     - 27
      - Copies of the read pointer, toggled when the port takes a new beat
    * - ``port_valid``
      - 1
@@ -1474,7 +1474,7 @@ microns of their pins.
      - 4,973 ps
 
 ``replay_tready`` arrives with 292 ps left. It moves only the read pointer of
-the replay output stage and the valid bits, 17 flip-flops in all.
+the replay output stage and the valid bits, 30 flip-flops in all.
 
 The figures in the next two tables rest on the typical-only views of the
 macros and are estimates. Sign-off derates those views by 10%.

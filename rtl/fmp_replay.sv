@@ -86,7 +86,7 @@ module fmp_replay
 
   // Port bits in pin order, and how many of them each copy of the read pointer selects
   localparam int PORT_BITS     = 1 + 32 + REPLAY_USER_BITS + 256;
-  localparam int SELECT_GROUP  = 32;
+  localparam int SELECT_GROUP  = 16;
   localparam int SELECT_COPIES = (PORT_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
 
   // New cells are read only while fewer frees than this wait, which bounds the free queue
