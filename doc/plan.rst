@@ -620,7 +620,9 @@ load depends on ``replay_tready``. The port shows the entry that a read pointer
 selects, through one 2:1 multiplexer per bit. The pointer is kept in 27 copies,
 and each copy selects 16 port bits that lie next to each other along the west
 edge. Each copy toggles from its own output, so that synthesis cannot merge
-the copies. ``replay_tready`` reaches only the flip-flops in the next table. It
+the copies. The next state of every register that takes ``replay_tready`` is
+built from registers alone for each value of the ready, with the reset folded
+in, so that the ready passes at most two gates to each of them. ``replay_tready`` reaches only the flip-flops in the next table. It
 never reaches a macro, a clock gate or the load of a wide register. The port
 behaves as it did with a port register and a skid register, beat for beat.
 

@@ -374,8 +374,6 @@ module fmp_replay
   logic [PORT_BITS-1:0]        port_word;
   logic                        feed;
   logic                        source_present;
-  logic                        port_take;
-  logic                        port_load;
   logic                        head_framing;
   logic [31:0]                 head_keep;
   logic                        head_last;
@@ -913,8 +911,6 @@ module fmp_replay
   assign feed            = queue_present && !stage_full;
   assign queue_count_new = queue_count + 3'(return_keep_beat) - 3'(feed);
   assign source_present  = stage_full || queue_present;
-  assign port_take       = !port_valid || replay_tready;
-  assign port_load       = port_take && source_present;
   assign head_framing    = frame_valid && frame_slot == queue_read;
   assign head_keep       = head_framing ? frame_keep : queue_keep[queue_read];
   assign head_last       = head_framing ? desc_short_last : queue_last[queue_read];
@@ -955,19 +951,35 @@ module fmp_replay
   // Step the stage. The read pointer moves whenever the port takes a new beat, and the write
   // pointer starts at the other entry; both entries hold beats only while stage_full is set.
   // Each copy of the read pointer toggles from its own output, so synthesis keeps every copy.
+  // Build the next state of each register that takes replay_tready from registers alone, for
+  // either value of the ready and with the reset folded in. The ready arrives with a third of
+  // the cycle left, and in this form it passes at most two gates on its way to each register.
+  (* keep *) logic [SELECT_COPIES-1:0] select_when_ready;
+  (* keep *) logic [SELECT_COPIES-1:0] select_when_held;
+  (* keep *) logic                     valid_when_ready;
+  (* keep *) logic                     valid_when_held;
+  (* keep *) logic                     full_when_held;
+  (* keep *) logic                     sent_when_ready;
+
+  assign select_when_ready = rst_n ? port_select ^ {SELECT_COPIES{source_present}} : '0;
+  assign select_when_held  = rst_n ? port_select ^ {SELECT_COPIES{source_present && !port_valid}} : '0;
+  assign valid_when_ready  = rst_n && port_rst_n && source_present;
+  assign valid_when_held   = rst_n && port_rst_n && (port_valid || source_present);
+  assign full_when_held    = rst_n && (stage_full || feed && port_valid);
+  assign sent_when_ready   = rst_n && port_valid;
+
+  always_ff @(posedge clk) begin
+    port_valid  <= replay_tready ? valid_when_ready : valid_when_held;
+    stage_full  <= !replay_tready && full_when_held;
+    port_select <= replay_tready ? select_when_ready : select_when_held;
+    sent_valid  <= replay_tready && sent_when_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid  <= 1'b0;
-      stage_full  <= 1'b0;
       entry_write <= 1'b1;
-      port_select <= '0;
-      sent_valid  <= 1'b0;
     end else begin
-      port_valid  <= port_rst_n && (port_take ? source_present : 1'b1);
-      stage_full  <= stage_full ? !replay_tready : feed && port_valid && !replay_tready;
       entry_write <= entry_write ^ feed;
-      port_select <= port_select ^ {SELECT_COPIES{port_load}};
-      sent_valid  <= port_valid && replay_tready;
     end
   end
 

@@ -88,7 +88,7 @@ changes after the freeze each have a reason from a report or a failing figure.
 | The replay port register and skid register became a stage of two entries read through copies of a read pointer, so that `replay_tready` reaches only the pointer copies and three valid bits. | Run 15: `replay_tready` drove 428 hold-multiplexer selects and missed setup by 215 ps |
 | Replay reads win at the bank ports, and a park beat that meets one waits in a hold of three beats. The allocator keeps new cells out of the banks that can still receive a held beat. | The workload replayed 0.999 beats per cycle (0.994 at seed 3) |
 | The aging scan goes ahead of other operations after 31 cycles without one, and a packet that the receiver dropped is counted only in the receiver's drop counter. | An aging scan could starve under a stream of misses to one state macro, and one packet could be counted in two drop counters |
-| Each copy of the replay read pointer selects 16 port bits in place of 32, which makes 27 copies. | Run 29: the replay outputs missed setup by 25.2 ps at SS on the wire of one copy's select net of 65 loads, while the copies' input from `replay_tready` missed by 4.2 ps, so a clock offset could not close both |
+| Each copy of the replay read pointer selects 16 port bits in place of 32, which makes 27 copies. The next state of each register that takes `replay_tready` is built from registers alone for both values of the ready, so that the ready passes at most two gates to each of them. | Run 29: the replay outputs missed setup by 25.2 ps at SS on the wire of one copy's select net of 65 loads, while the copies' input from `replay_tready` missed by 4.2 ps, so a clock offset could not close both. Run 32's placement of the 27 copies: the ready passed five gates and a buffer tree to each copy and missed by 6.6 ps with ideal clocks |
 | The lookup's write stage takes its matches against the write buffer, the previous cycle's state write and the previous new entry from flip-flops, computed one cycle ahead from the operation in the compare stage. Assertions compare them with the address compare in every bench run. | Run 18's placement repair left the buffer's address compare into the buffered words at -25 ps (323 endpoints), on paths of 20 logic levels with little wire |
 
 Two faults that the third design review found in the RTL were fixed after run 17, each with a bench
