@@ -197,6 +197,27 @@ CLOCK_DATABASE ?= $(FLOW_STAGE)/5_5_eco.odb
 CLOCK_SPEF ?= $(FLOW_STAGE)/5_4_eco.spef
 
 .PHONY: scan-shift scan-shift-fault check-targets check-targets-fault clock-report clock-report-fault
+.PHONY: rtl-equiv rtl-equiv-fault
+
+# Prove the synthesized netlist equal to the RTL, register by register
+rtl-equiv: $(FLOW_SYNTH)/1_synth.odb
+	$(FLOW_ENV) scripts/rtl_equiv.sh $(FLOW_SYNTH)/1_2_yosys.v $(TARGETS_BUILD)/rtl_equiv
+
+# The comparison must fail on a netlist whose first AND gate is an OR gate. The proof is narrowed
+# to the points behind that gate, and the run fails either way. It runs in one shard and skips the
+# deeper retry, which cannot prove a wrong gate and would only lengthen the run.
+RTL_EQUIV_FAULT = $(TARGETS_BUILD)/rtl_equiv_fault
+rtl-equiv-fault: $(FLOW_SYNTH)/1_synth.odb
+	@mkdir -p $(RTL_EQUIV_FAULT)
+	sed '0,/^ *AND2x2_ASAP7_75t_L /s//  OR2x2_ASAP7_75t_L /' $(FLOW_SYNTH)/1_2_yosys.v > $(RTL_EQUIV_FAULT)/faulty.v
+	@if cmp -s $(FLOW_SYNTH)/1_2_yosys.v $(RTL_EQUIV_FAULT)/faulty.v; then \
+	  echo "rtl_equiv: the fault was not planted"; exit 1; fi
+	@if $(FLOW_ENV) RTL_EQUIV_JOBS=1 RTL_EQUIV_RETRY_SEQ=0 RTL_EQUIV_CONE=$$(awk '/^ *AND2x2_ASAP7_75t_L / { print $$2; exit }' $(FLOW_SYNTH)/1_2_yosys.v) \
+	  scripts/rtl_equiv.sh $(RTL_EQUIV_FAULT)/faulty.v $(RTL_EQUIV_FAULT) > $(RTL_EQUIV_FAULT).log 2>&1; then \
+	  echo "rtl_equiv: passed a netlist with an OR gate for an AND gate"; exit 1; fi
+	@grep "^rtl_equiv: Unproven" $(RTL_EQUIV_FAULT).log
+	@grep "^rtl_equiv: FAIL, Found" $(RTL_EQUIV_FAULT).log
+	@echo "rtl_equiv: rejects the faulty netlist"
 
 # Shift a pattern through every scan chain of the final netlist
 scan-shift: $(TARGETS_DATABASE)
