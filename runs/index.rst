@@ -308,6 +308,33 @@ derate, so every slack is an estimate.
      - not run
      - not read
      - 29-second-fix-round.rst
+   * - 32, 27 read-pointer copies, from synthesis
+     - placement repair, stopped in the clock hookup
+     - -4.3 ps (placement repair), -6.6 ps on ``replay_tready`` with ideal clocks
+     - -0.016 ns
+     - not read
+     - not read
+     - not run
+     - not read
+     - 32-replay-ready-restructured.rst
+   * - 33, ``replay_tready`` as a late select, from synthesis
+     - detailed routing started
+     - -22.7 ps after the tree repair, -59.1 ps after its hold repair, -27.3 ps after the global-route repair
+     - -8.38 ns, -42.7 ns, -3.08 ns
+     - +0.09 ps after the global-route repair
+     - 0
+     - not run
+     - not read
+     - 32-replay-ready-restructured.rst
+   * - 34, reduced outline from run 33's placement
+     - placement repair; the clock hookup stopped in OpenROAD
+     - +0.15 ps (placement repair)
+     - 0
+     - not read
+     - not read
+     - not run
+     - 52.8% effective
+     - 32-replay-ready-restructured.rst
 
 ``placed.png`` is the layout of run 19 after the clock trees and ``routed.png`` that of run 29, both drawn by
 ``scripts/layout_picture.py``.

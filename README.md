@@ -10,13 +10,23 @@ SystemVerilog for ASAP7 at 1.1 GHz (909 ps) with 17 SRAM macros. The specificati
 
 ![Routed base outline](runs/routed.png)
 
-The picture shows the routed base outline of run 27 (standard-cell density in grey without fill, buffer
+The picture shows the routed base outline of run 29 (standard-cell density in grey without fill, buffer
 banks blue, key macros red, state macros orange, descriptors green, staging purple, pins red on the
 edges).
 
 ## Status
 
 The design is **not signed off**. What is open is listed in `signoff/pending`. The current RTL (commit
+ccc9c23) changes the replay output stage: 27 copies of its read pointer, each selecting 16 port bits, and
+a next state for every register that takes `replay_tready` built from registers alone, so that the
+ready passes at most two gates. Run 33 built it from synthesis through global routing, without overflow, into
+detailed routing, and was not finished. Its tree stages clock the 27 copies 32 to 53 ps after the arrival that the port
+budgets count from, and the hold repair then buffered the ready's net ahead of every copy, which left
+setup at -59.1 ps before global routing and -27.3 ps after its repair there
+(`runs/32-replay-ready-restructured.rst`). The figures below are those
+of run 29, on the RTL before this change.
+
+The RTL before the replay change (commit
 a8de853) was built from synthesis to detailed routing in run 21. Run 27 took run 21's repaired placement
 through the clock tree stages of commit 3c6dc1e (port-register trees at each edge, gates and macros
 retimed against the mean register arrival), routing and the first fix round of commit 38a7e05. Run 29
@@ -137,6 +147,7 @@ synthesis and timing-driven placement of the layout checks now set the time. Oth
 | `make check-pins` | Compares the pins of the two final databases and checks that the comparison fails on moved and swapped pins |
 | `make bumps`, `make bumps-reduced` | Write the bump feed points of each outline's drop analysis from its power grid |
 | `make scan-shift`, `make check-targets`, `make clock-report` | The project's own checks of the scan chains, the Vt mix, outline and pins, and the clock tree, each with a `-fault` target that must fail |
+| `make rtl-equiv` | Proves the synthesized netlist equal to the RTL with Yosys, in shards (`RTL_EQUIV_JOBS`), in place of sign-off's `rtl` check while that check's verdict changes with its draw. It has not yet passed: its one full run proved 22,921 of 23,568 points (see `signoff/pending`). `make rtl-equiv-fault` must fail |
 
 ## Layout of the repository
 
@@ -148,7 +159,7 @@ synthesis and timing-driven placement of the layout checks now set the time. Oth
 | `model/` | The two Murphi models |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Synthesis settings and the flow's own stages, and in `flow/reduced/` the reduced outline's own netlist and pin stages |
-| `scripts/` | The floorplan, target and clock checks, the pin comparison of the two outlines, the scan shift simulation, the bump feed points and the layout picture |
+| `scripts/` | The floorplan, target and clock checks, the netlist comparison with the RTL, the pin comparison of the two outlines, the scan shift simulation, the bump feed points and the layout picture |
 | `signoff/` | The sign-off configurations of both outlines, their bump models, the locked limits and the pending list |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `doc/` | The specification, interface, integration notes, review tables and model notes |
