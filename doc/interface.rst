@@ -306,11 +306,17 @@ Cells
 -----
 
 The buffer holds 1,024 cells of 64 bytes. A packet of ``n`` bytes takes
-``ceil(n / 64)`` cells, and a cell holds bytes of one packet only. A cell is
-taken at the first beat of each 64 bytes. It is free again when it has been
-replayed and the replay has moved on to a later cell, or at the end of the
-round for the round's last cell, or when its packet is dropped or freed by
-aging. ``FREE_CELLS`` reads 1,024 when no packet is held.
+``ceil(n / 64)`` cells, and a cell holds bytes of one packet only. A packet's
+first cell is taken at its first beat, and each further cell at the last beat
+of the cell before it when that beat does not end the packet, because the
+finished cell's descriptor is written with its next cell. A packet held open
+after exactly 64 x k bytes therefore holds k + 1 cells, and ``FREE_CELLS``
+reads one lower meanwhile.
+
+A cell is free again when it has been replayed and the replay has moved on to
+a later cell, or at the end of the round for the round's last cell, or when its
+packet is dropped or freed by aging. ``FREE_CELLS`` reads 1,024 when no packet
+is held.
 
 Entry behavior
 --------------
@@ -544,7 +550,8 @@ Drops
      - ``DROP_TABLE_FULL``
    * - Staging full
      - A new ``PARKED`` entry, or an entry returning to ``PARKED``, finds no
-       staging slot
+       staging slot. Staging holds eight messages, and a message's slot is
+       free once its last beat has moved into the port's two output registers
      - ``DROP_STAGING_FULL``
 
 Each dropped packet is counted once, under the first reason that applies. The
@@ -662,8 +669,8 @@ the clock running.
        accesses during the reset complete with ``apb_pslverr`` high,
        ``apb_prdata`` zero and no effect. After the reset ends, the block
        clears its tables in 256 cycles and fills its prefetch of free cells.
-       ``install_ready`` then rises, about 260 cycles after the reset ends,
-       and ``miss_tready`` and ``STATUS.init_done`` one cycle later. A beat or
+       ``install_ready``, ``miss_tready`` and ``STATUS.init_done`` then rise
+       together, about 260 cycles after the reset ends. A beat or
        install is taken in the first cycle in which its ready is high. The
        miss port discards beats up to the next first beat.
    * - ``apb_presetn``
@@ -702,8 +709,8 @@ states while it crosses into the core domain.
      - RO, W1C
      - 0x00000001
      - [0] ``core_reset``, set by a core reset (power-up included), cleared by
-       writing 1. [1] ``init_done``, set when initialization after a core
-       reset ends, so the register reads 0x00000003 after power-up
+       writing 1. [1] ``init_done``, read-only, set when initialization after
+       a core reset ends, so the register reads 0x00000003 after power-up
    * - 0x008
      - ``CONTROL``
      - RW

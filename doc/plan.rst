@@ -846,9 +846,9 @@ The port registers are cleared at the edge at which the reset takes effect, so
 no port takes a transfer from that edge on. After the core reset, the lookup clears the valid bits of both key
 macros and writes ``FREE`` into both state macros while the allocator rebuilds
 the four free lists. Both passes take 256 cycles and run in parallel, and the
-allocator then fills its prefetch of free cells. ``install_ready`` rises when
-both are done, about 260 cycles after the reset is released, and
-``miss_tready`` one cycle later.
+allocator then fills its prefetch of free cells. ``install_ready`` and
+``miss_tready`` rise together when both are done, about 260 cycles after the
+reset is released.
 
 Scan is full scan with 16 chains. Chains 0 to 14 hold the core domain and
 chain 15 holds the APB domain. Flip-flops are swapped to ``SDFH`` cells and

@@ -108,4 +108,4 @@ reason = "held stable from the request toggle until the acknowledge returns; the
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
-reason = "written one core cycle before the acknowledge toggles and held until the next request; the APB side loads them only when the synchronized acknowledge matches the request"
+reason = "loaded at the core edge at which the acknowledge toggles and held until the next request; the APB side loads them only when the toggle has passed its two-flop synchronizer, at least two apb_pclk edges later"
