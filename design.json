@@ -69,7 +69,7 @@
       "+test=one_way,cam,write_buffer +seed=1",
       "+test=round_end,restart,drained_hold +seed=1",
       "+test=fill,rule_removed,aging,stress +seed=1",
-      "+test=drop_once,scan_progress,held_beat +seed=1"
+      "+test=drop_once,scan_progress,held_beat,one_bank_cells,kept_cells +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

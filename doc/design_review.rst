@@ -407,13 +407,19 @@ because no routed layout of this RTL exists.
        the data errors that the bench model then reports in the added case
        come from the drops.
      - Minor
-     - Open in the RTL. Kept cells must not hold the prefetch slots that the
-       offer draws on, for example by setting them aside in registers of their
-       own, at most 16, until their copies are done.
-     - Open. Bench run upcall_reuse installs one key in each case, and at
-       most two prefetch slots then held kept cells. The added case failed
-       in the same way at seed 2 and with seven keys installed, and passed
-       with six
+     - A cell start whose take finds the offer empty while the free count is
+       not zero now waits, with ``miss_tready`` low, until the allocator offers
+       a cell, and the receiver drops a packet for no cell only when the count
+       is zero. The same wait covers a burst that takes the cells of one
+       descriptor bank faster than its list refills the two prefetch slots.
+       The interface states the wait under Cells.
+     - Bench tests ``kept_cells`` (this case, 40 packets of the parked key
+       behind the eight installed keys, in eight bursts) and
+       ``one_bank_cells`` (18 fills down to 17 to 22 free cells, each followed
+       by a packet of 3 to 8 cells). On the RTL before the change the first
+       dropped 3 packets in its first burst and the second dropped packets
+       of its fills and 1 of its 18 packets, at seed 1 in the bench. After it
+       neither drops, and ``miss_tready`` falls for at most 3 cycles
 
 Model findings
 --------------

@@ -253,7 +253,8 @@ last beat contiguous from byte 0. The block counts every beat but the last as
 32 bytes, whatever its ``miss_tkeep``, and the last beat's bytes up to its
 first clear ``miss_tkeep`` bit. ``miss_tready`` is low during reset and
 initialization. Otherwise it falls only for a few cycles when lookup requests
-back up, so the miss port applies no back-pressure in normal operation.
+back up or a cell start waits for a free cell (see Cells), so the miss port
+applies no back-pressure in normal operation.
 
 .. list-table:: ``miss_tuser``
    :header-rows: 1
@@ -311,7 +312,11 @@ first cell is taken at its first beat, and each further cell at the last beat
 of the cell before it when that beat does not end the packet, because the
 finished cell's descriptor is written with its next cell. A packet held open
 after exactly 64 x k bytes therefore holds k + 1 cells, and ``FREE_CELLS``
-reads one lower meanwhile.
+reads one lower meanwhile. When the allocator offers no cell at such a beat
+while a cell is free, for example while the free cells are still being fetched
+from one descriptor bank or an upcall has still to read them, the beat waits
+until one is offered, and ``miss_tready`` falls for those cycles. Cells that
+an upcall has still to read count in ``FREE_CELLS``.
 
 A cell is free again when it has been replayed and the replay has moved on to
 a later cell, or at the end of the round for the round's last cell, or when its
@@ -536,7 +541,8 @@ Drops
      - When
      - Counter
    * - No free cell
-     - A cell start finds no free cell. The rest of the packet is discarded.
+     - A cell start finds no free cell in the buffer. The rest of the packet is
+       discarded.
      - ``DROP_NO_CELL``
    * - Too long
      - The packet passes ``MAX_BYTES``. The rest is discarded.

@@ -725,13 +725,15 @@ reports, for every job whose copy is not done, the packet's first cell, and
 its second cell when the message has more than two data beats. The allocator
 offers none of these cells, which stay in their prefetch slots until the copy
 is done. The cells come from registers, and their match against the eight
-prefetched cells lies beside the bank masks ahead of the offer register. If
-every prefetched cell waited for a copy, a cell start would find no cell and
-its packet would be dropped as for no free cell, although the free lists
-still hold cells. That takes at least four new keys of two cells each, all
-installed right after their lookups while their copies still wait. The fourth
-design review produced it, and the RTL does not yet avoid it (see
-:doc:`design_review`).
+prefetched cells lies beside the bank masks ahead of the offer register. When
+every prefetched cell waits for a copy, or a burst has taken the prefetched
+cells of the only descriptor bank whose list still holds cells, the offer is
+empty although cells are free. A cell start then holds the receiver's write
+stage and the head beat behind it until a cell is offered, and the skid
+register lowers ``miss_tready`` meanwhile. The receiver drops a packet for no
+cell only when the allocator's free count, registered from the takes and frees
+of two cycles before, reads zero. The hold lasts until a copy has read its
+cells or a refill comes through, a few cycles for a refill.
 
 Aging
 -----

@@ -112,6 +112,7 @@ module fmp
   logic [AGE_BITS-1:0]    parked_limit;
   logic [AGE_BITS-1:0]    drained_holdoff;
   logic [CELL_BITS:0]     free_count;
+  logic                   cells_left;
   logic [EVENTS-1:0]      events;
 
   // Receiver to allocator and park writer
@@ -257,6 +258,7 @@ module fmp
     .alloc_valid      (alloc_valid),
     .alloc_cell       (alloc_cell),
     .alloc_take       (alloc_take),
+    .cells_left       (cells_left),
     .park_valid       (park_valid),
     .park_cell        (park_cell),
     .park_beat        (park_beat),
@@ -370,7 +372,8 @@ module fmp
     .chain_ready       (chain_ready),
     .chain_first       (chain_first),
     .chain_last        (chain_last),
-    .free_count        (free_count)
+    .free_count        (free_count),
+    .cells_left        (cells_left)
   );
 
   // Pending-key lookup

@@ -37,7 +37,8 @@ module fmp_cell_alloc
   input  cell_t              chain_first,
   input  cell_t              chain_last,
 
-  output logic [CELL_BITS:0] free_count
+  output logic [CELL_BITS:0] free_count,
+  output logic               cells_left
 );
 
   localparam int PREFETCH    = 2;
@@ -834,28 +835,37 @@ module fmp_cell_alloc
   end
 
   // Count with the strobes of the previous cycle, to keep the late take off this adder
-  logic take_late;
-  logic replay_free_late;
-  logic walk_free_late;
+  logic               take_late;
+  logic               replay_free_late;
+  logic               walk_free_late;
+  logic [CELL_BITS:0] next_free_count;
 
+  always_comb begin
+    if (init_active) begin
+      next_free_count = (CELL_BITS + 1)'(SETS * DESC_BANKS);
+    end else begin
+      next_free_count = free_count + (CELL_BITS + 1)'(replay_free_late) + (CELL_BITS + 1)'(walk_free_late)
+                      - (CELL_BITS + 1)'(take_late);
+    end
+  end
+
+  // Tell the receiver whether any cell is free, so that a take meeting an empty offer waits for a
+  // refill instead of dropping its packet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_late        <= 1'b0;
       replay_free_late <= 1'b0;
       walk_free_late   <= 1'b0;
       free_count       <= '0;
+      cells_left       <= 1'b0;
       append_space     <= 1'b0;
     end else begin
       take_late        <= take;
       replay_free_late <= replay_free;
       walk_free_late   <= walk_free;
-      if (init_active) begin
-        free_count <= (CELL_BITS + 1)'(SETS * DESC_BANKS);
-      end else begin
-        free_count <= free_count + (CELL_BITS + 1)'(replay_free_late) + (CELL_BITS + 1)'(walk_free_late)
-                    - (CELL_BITS + 1)'(take_late);
-      end
-      append_space <= queues_short & !init_active;
+      free_count       <= next_free_count;
+      cells_left       <= next_free_count != '0;
+      append_space     <= queues_short & !init_active;
     end
   end
 

@@ -21,6 +21,7 @@ module fmp_miss_rx
   input  logic                      alloc_valid,
   input  cell_t                     alloc_cell,
   output logic                      alloc_take,
+  input  logic                      cells_left,
 
   output logic                      park_valid,
   output cell_t                     park_cell,
@@ -210,10 +211,11 @@ module fmp_miss_rx
   logic       slots_full;
   logic       needs_request;
   logic       go;
+  logic       cell_wait;
 
   assign slots_full    = (requests_held == 3'(REQUEST_SLOTS)) & !request_popped;
   assign needs_request = ((start | continuing) & main_last) | restart;
-  assign go            = !(needs_request & slots_full);
+  assign go            = !(needs_request & slots_full) & !cell_wait;
   assign consume       = main_valid & go & !restart;
 
   // Decide the fate of the beat; the cell is only taken, and so known to exist, one cycle later
@@ -296,14 +298,14 @@ module fmp_miss_rx
   end
 
   // Keep the user fields of the packet. They are taken whenever a first beat is at the head, also
-  // while it waits for a lookup slot, so that the gate's enable comes straight from registers. The
-  // packet before it builds its request in the cycle after its last beat, so it has read them
-  // before the first load.
+  // while it waits for a lookup slot. The packet before it builds its request in the cycle after
+  // its last beat, or later if its one beat waits for a cell, so no load happens while the write
+  // stage waits.
   logic packet_clk;
 
   fmp_clock_gate u_packet_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start & !cell_wait),
     .test_enable (test_mode),
     .gated_clk   (packet_clk)
   );
@@ -351,7 +353,7 @@ module fmp_miss_rx
       write_push     <= 1'b0;
       write_dropped  <= 1'b0;
       write_too_long <= 1'b0;
-    end else begin
+    end else if (!cell_wait) begin
       write_first    <= go & start;
       write_valid    <= go & write_beat;
       write_start    <= go & start_write;
@@ -364,11 +366,13 @@ module fmp_miss_rx
   end
 
   always_ff @(posedge clk) begin
-    write_beat_index <= beat_index;
-    write_eop        <= main_last;
-    write_cell_bytes <= cell_bytes;
-    write_beat_bytes <= beat_bytes;
-    write_installs   <= main_installs;
+    if (!cell_wait) begin
+      write_beat_index <= beat_index;
+      write_eop        <= main_last;
+      write_cell_bytes <= cell_bytes;
+      write_beat_bytes <= beat_bytes;
+      write_installs   <= main_installs;
+    end
   end
 
   // Clock the beat data while a beat is at the head, and hold it unless the beat is written
@@ -386,7 +390,9 @@ module fmp_miss_rx
   end
 
   // Write stage: take the offered cell at a packet's first beat and at the end of every cell that
-  // continues. A packet whose take finds no cell writes nothing more and is dropped at its end.
+  // continues. A take that finds the offer empty while a cell is free holds the stage, and the head
+  // beat behind it, until the allocator offers one. A packet whose take finds no free cell writes
+  // nothing more and is dropped at its end.
   logic                   write_failed;
   logic                   write_has_cell;
   logic                   second_taken;
@@ -399,6 +405,9 @@ module fmp_miss_rx
   logic                   has_cell_before;
   logic                   second_before;
   logic                   next_take;
+  logic                   empty_take;
+  logic                   failed_take;
+  logic                   push_now;
   logic                   continue_ok;
   logic                   start_ok;
   logic                   written;
@@ -417,19 +426,23 @@ module fmp_miss_rx
   assign continue_ok     = write_valid & !write_start & !write_failed;
   assign start_ok        = write_start & alloc_valid;
   assign written         = continue_ok | start_ok;
-  assign failed_after    = failed_before | (alloc_take & !alloc_valid);
+  assign failed_after    = failed_before | failed_take;
   assign has_cell_after  = has_cell_before | start_ok;
 
-  assign alloc_take = write_start | next_take;
+  assign alloc_take  = write_start | next_take;
+  assign empty_take  = alloc_take & !alloc_valid;
+  assign cell_wait   = empty_take & cells_left;
+  assign failed_take = empty_take & !cells_left;
+  assign push_now    = write_push & !cell_wait;
 
   // Beat write
-  assign park_valid = written;
+  assign park_valid = written & !cell_wait;
   assign park_cell  = write_start ? alloc_cell : current_cell;
   assign park_beat  = write_beat_index;
   assign park_data  = write_data;
 
   // Descriptor of the cell that ends; next only counts if the packet goes on
-  assign park_desc_valid      = write_desc & written;
+  assign park_desc_valid      = write_desc & park_valid;
   assign park_desc_cell       = park_cell;
   assign park_desc_word.spare = '0;
   assign park_desc_word.eop   = write_eop;
@@ -447,7 +460,7 @@ module fmp_miss_rx
       write_failed   <= 1'b0;
       write_has_cell <= 1'b0;
       second_taken   <= 1'b0;
-    end else begin
+    end else if (!cell_wait) begin
       write_failed   <= failed_after;
       write_has_cell <= has_cell_after;
       second_taken   <= second_before | next_take;
@@ -455,7 +468,9 @@ module fmp_miss_rx
   end
 
   always_ff @(posedge clk) begin
-    written_length <= new_length;
+    if (!cell_wait) begin
+      written_length <= new_length;
+    end
     if (alloc_take && alloc_valid) begin
       current_cell <= alloc_cell;
     end
@@ -493,8 +508,8 @@ module fmp_miss_rx
       drop_no_cell  <= 1'b0;
       drop_too_long <= 1'b0;
     end else begin
-      drop_no_cell  <= alloc_take & !alloc_valid;
-      drop_too_long <= write_too_long & !failed_before;
+      drop_no_cell  <= failed_take;
+      drop_too_long <= write_too_long & !failed_before & !cell_wait;
     end
   end
 
@@ -517,7 +532,7 @@ module fmp_miss_rx
   assign open      = !request_valid | pop;
   assign waiting   = (back_count != 2'd0) | write_push;
   assign from_back = open & (back_count != 2'd0);
-  assign to_back   = write_push & !(open & (back_count == 2'd0));
+  assign to_back   = push_now & !(open & (back_count == 2'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -527,7 +542,7 @@ module fmp_miss_rx
       back_read      <= BACK_SLOTS'(1);
       back_write     <= BACK_SLOTS'(1);
     end else begin
-      request_valid  <= !open | (back_count != 2'd0) | write_push;
+      request_valid  <= !open | (back_count != 2'd0) | push_now;
       request_popped <= pop;
       back_count     <= back_count + 2'(to_back) - 2'(from_back);
       if (from_back) begin

@@ -35,6 +35,12 @@ module fmp_tb;
   localparam int HELD_STREAM_CYCLES = 300;
   localparam int HELD_UPCALL_LIMIT = 150;
 
+  // Trials of the one-bank test, and the bursts of the kept-cells test
+  localparam int ONE_BANK_TRIALS = 18;
+  localparam int KEPT_BURSTS = 8;
+  localparam int KEPT_NEW_KEYS = 8;
+  localparam int KEPT_PACKETS = 40;
+
   localparam int ERROR_LIMIT = 25;
   localparam int INSTALL_WAIT_LIMIT = 40;
 
@@ -236,10 +242,19 @@ module fmp_tb;
   bit           hold_markers;
   bench_packet  held_markers[$];
 
+  // Key whose dropped packets are found at replay
+  bit           drop_search_on;
+  key_t         drop_search_key;
+  int           drops_found;
+
   // Arrivals of one key kept from the model until a test knows which of them were dropped
   flow_rule     deferred_rule;
   bench_packet  deferred_arrivals[$];
   longint       deferred_cycles[$];
+
+  // Longest run of miss beats refused since a test last cleared it
+  int           refusal_run;
+  int           refusal_longest;
 
   // Throughput windows
   bit           window_on;
@@ -805,6 +820,34 @@ module fmp_tb;
     end
   endfunction
 
+  // Take a packet of the searched key out of the model as dropped for want of a cell
+  function automatic void count_found_drop(bench_packet packet, string how);
+    drops_found++;
+    note($sformatf("%s was dropped: %s", packet.describe(), how));
+    model.counters[COUNTER_PARKED]--;
+    model.count_drop(DROP_NO_CELL);
+  endfunction
+
+  // Count the searched key's packets ahead of the replayed one as dropped
+  function automatic void find_dropped(logic [255:0] data, logic [31:0] keep);
+    model_entry item;
+    int next;
+    item = model.entry(drop_search_key);
+    if (item.replay_beat != 0) begin
+      return;
+    end
+    next = -1;
+    foreach (item.pending[i]) begin
+      if (next < 0 && item.pending[i].keep(0) == keep
+          && (item.pending[i].data[0] & mask_of(keep)) == (data & mask_of(keep))) begin
+        next = i;
+      end
+    end
+    for (int i = 0; i < next; i++) begin
+      count_found_drop(item.pending.pop_front(), "its replay was passed over");
+    end
+  endfunction
+
   function automatic void watch_replay();
     bit first;
     key_t key;
@@ -856,6 +899,9 @@ module fmp_tb;
       if (key != replay_key || action != replay_action) begin
         bench_error("replay key or action changed inside a packet");
       end
+    end
+    if (first && drop_search_on && key == drop_search_key) begin
+      find_dropped(replay_tdata, replay_tkeep);
     end
     model.replay_beat(replay_key, replay_action, replay_tdata, replay_tkeep, replay_tlast);
     if (replay_tlast) begin
@@ -975,6 +1021,16 @@ module fmp_tb;
     end
     if (window_on && miss_tvalid && !miss_tready) begin
       window_refusals++;
+    end
+
+    // Track refused miss beats outside reset and initialization
+    if (miss_tvalid && !miss_tready && rst_n && !core_window) begin
+      refusal_run++;
+    end else begin
+      refusal_run = 0;
+    end
+    if (refusal_run > refusal_longest) begin
+      refusal_longest = refusal_run;
     end
 
     // Close the throughput window when the installed backlog runs short
@@ -3662,6 +3718,252 @@ module fmp_tb;
     end_checks();
   endtask
 
+  // Cells that the model's parked and unreplayed packets take
+  function automatic int cells_held();
+    int total;
+    total = 0;
+    foreach (model.entries[i]) begin
+      foreach (model.entries[i].pending[j]) begin
+        total += model.entries[i].pending[j].cells();
+      end
+    end
+    return total;
+  endfunction
+
+  // Wait until the bench has nothing left to send and no port moves
+  task automatic wait_ports_quiet(input int limit);
+    int quiet_cycles;
+    int waited;
+    quiet_cycles = 0;
+    waited = 0;
+    while (quiet_cycles < IDLE_CYCLES) begin
+      @(negedge clk);
+      waited++;
+      if (miss_packet == null && miss_queue.size() == 0 && delayed.size() == 0 && install_queue.size() == 0
+          && !install_valid && !replay_open && !upcall_open && !replay_tvalid && !upcall_tvalid && !drained_valid) begin
+        quiet_cycles++;
+      end else begin
+        quiet_cycles = 0;
+      end
+      if (waited > limit) begin
+        bench_error($sformatf("ports still moving after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Park packets of 1 to 300 bytes on the keys in random turn until the free cells, counted from
+  // free, come down to target
+  task automatic park_until_free(input flow_rule keys[$], input int free, input int target);
+    int length;
+    while (free > target) begin
+      if (free - target > 4) begin
+        length = $urandom_range(300, 1);
+      end else begin
+        length = CELL_BYTES * (free - target) - $urandom_range(CELL_BYTES - 1);
+      end
+      send(make_packet(keys[$urandom_range(keys.size() - 1)], length));
+      free -= (length + CELL_BYTES - 1) / CELL_BYTES;
+    end
+    wait_miss_idle(6000);
+    wait_ports_quiet(3000);
+  endtask
+
+  // A packet of 3 to 8 cells after a core reset and a fill that leaves 17 to 22 cells free, in
+  // each trial. A fill of short packets of a few keys can leave every free cell in the list of one
+  // descriptor bank, and a cell start must still find a free cell wherever one lies. Every packet
+  // of the fill needs no more cells than are free, so the fill must not drop either.
+  task automatic test_one_bank_cells();
+    flow_rule keys[$];
+    flow_rule rule;
+    bench_packet packet;
+    logic [31:0] data;
+    int target;
+    int cells;
+    int length;
+    int cells_before;
+    int cells_after;
+    int fill_drops;
+    int waited;
+    int dropped;
+    int lossy_fills;
+    start_test("one_bank_cells");
+    dropped = 0;
+    lossy_fills = 0;
+    for (int trial = 0; trial < ONE_BANK_TRIALS; trial++) begin
+      watchdog_deadline = cycle + watchdog_cycles;
+      restart_core();
+
+      // Fill on six keys that are never installed, and top up for packets that did not park
+      target = $urandom_range(22, 17);
+      keys.delete();
+      for (int k = 0; k < 6; k++) begin
+        keys.push_back(directed_rule());
+      end
+      park_until_free(keys, CELLS, target);
+      read_free_cells(cells_before);
+      for (int round = 0; round < 4 && cells_before > target; round++) begin
+        park_until_free(keys, cells_before, target);
+        read_free_cells(cells_before);
+      end
+
+      // Check the fill, which keeps the model in step only if nothing dropped
+      apb_read(REG_COUNTERS + 12'(4 * COUNTER_DROP_NO_CELL), data);
+      fill_drops = int'(data);
+      if (fill_drops != 0) begin
+        lossy_fills++;
+        bench_error($sformatf("trial %0d: %0d packets of the fill dropped for want of a cell, %0d cells free after it",
+                              trial, fill_drops, cells_before));
+      end else begin
+        wait_idle(3000);
+        if (cells_before != CELLS - cells_held()) begin
+          bench_error($sformatf("trial %0d: FREE_CELLS %0d after the fill, expected %0d", trial, cells_before,
+                                CELLS - cells_held()));
+        end
+      end
+
+      // Send one packet of a parked key, keeping its arrival until the counter shows its outcome
+      cells = 3 + (trial + 1) % 6;
+      length = trial == 0 ? 236 : CELL_BYTES * cells - $urandom_range(CELL_BYTES - 1);
+      rule = keys[$urandom_range(keys.size() - 1)];
+      packet = make_packet(rule, length);
+      deferred_rule = rule;
+      deferred_arrivals.delete();
+      deferred_cycles.delete();
+      refusal_longest = 0;
+      send(packet);
+      waited = 0;
+      while (deferred_arrivals.size() == 0 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(60);
+      apb_read(REG_COUNTERS + 12'(4 * COUNTER_DROP_NO_CELL), data);
+      read_free_cells(cells_after);
+      deferred_rule = null;
+
+      // Check that the packet parks, since it needs no more cells than are free
+      if (int'(data) != fill_drops) begin
+        dropped++;
+        packet.drop = DROP_NO_CELL;
+        bench_error($sformatf("trial %0d: %0d-byte packet of %0d cells dropped with %0d cells free", trial, length,
+                              cells, cells_before));
+      end else if (cells_after != cells_before - cells) begin
+        bench_error($sformatf("trial %0d: FREE_CELLS %0d after a %0d-byte packet parked, expected %0d", trial,
+                              cells_after, length, cells_before - cells));
+      end
+      note($sformatf("trial %0d: %0d-byte packet of %0d cells with %0d free, %0d free after it, miss_tready low for at most %0d cycles",
+                     trial, length, cells, cells_before, cells_after, refusal_longest));
+      foreach (deferred_arrivals[i]) begin
+        model.arrival(deferred_arrivals[i]);
+      end
+      deferred_arrivals.delete();
+      deferred_cycles.delete();
+
+      // Install the keys and replay every parked packet in order. After a lossy fill the model is out
+      // of step, and the next core reset clears it instead.
+      if (fill_drops == 0) begin
+        end_checks();
+      end
+    end
+    note($sformatf("%0d of %0d packets dropped, %0d fills lost packets", dropped, ONE_BANK_TRIALS, lossy_fills));
+  endtask
+
+  // Eight new keys, each installed three cycles after its packet's last beat, so that their replays
+  // free cells that the upcall copies still have to read, with 40 packets of a parked key right
+  // behind them. The parked key is installed after the first burst, without a rule in the pipeline,
+  // so that its later packets are replayed as they come. Nearly the whole buffer is free, so no
+  // packet may be dropped.
+  task automatic test_kept_cells();
+    flow_rule parked;
+    flow_rule opened[$];
+    model_entry item;
+    flow_rule rule;
+    bench_packet packet;
+    logic [31:0] data;
+    int drops_before;
+    int found_before;
+    int first_serial;
+    int cells_before;
+    int cells;
+    start_test("kept_cells");
+    restart_core();
+
+    // Park one packet of the key and take its upcall
+    parked = directed_rule();
+    send(make_packet(parked, 64));
+    wait_upcall(parked, 2000);
+    wait_idle(2000);
+    drop_search_key = parked.key;
+    drop_search_on = 1'b1;
+    drops_found = 0;
+
+    for (int burst = 1; burst <= KEPT_BURSTS; burst++) begin
+      watchdog_deadline = cycle + watchdog_cycles;
+      apb_read(REG_COUNTERS + 12'(4 * COUNTER_DROP_NO_CELL), data);
+      drops_before = int'(data);
+      found_before = drops_found;
+      read_free_cells(cells_before);
+      refusal_longest = 0;
+
+      // Send the new keys and the parked key's packets back to back
+      opened.delete();
+      for (int k = 0; k < KEPT_NEW_KEYS; k++) begin
+        rule = directed_rule();
+        opened.push_back(rule);
+        packet = make_packet(rule, 128);
+        send(packet);
+        request_install_after(rule, packet, UPCALL_INSTALL_DELAY);
+      end
+      first_serial = serial + 1;
+      for (int i = 0; i < KEPT_PACKETS; i++) begin
+        send(make_packet(parked, 64));
+      end
+      note($sformatf("burst %0d: %0d new keys installed as they arrive, then packets %0d to %0d of key %0d, %0d cells free",
+                     burst, KEPT_NEW_KEYS, first_serial, serial, parked.index, cells_before));
+      foreach (opened[k]) begin
+        wait_active(opened[k], 4000);
+      end
+      wait_miss_idle(2000);
+
+      // Count the parked cells, then install the parked key
+      if (burst == 1) begin
+        wait_ports_quiet(3000);
+        read_free_cells(cells);
+        if (cells != CELLS - cells_held()) begin
+          bench_error($sformatf("burst 1: FREE_CELLS %0d with %0d packets of key %0d parked, expected %0d", cells,
+                                model.pending(parked.key), parked.index, CELLS - cells_held()));
+        end
+        install_plain(parked);
+      end
+      wait_ports_quiet(4000);
+
+      // Take packets that never came out as dropped, then compare with the counter
+      item = model.entry(parked.key);
+      while (item.phase == PHASE_INSTALLED && item.pending.size() > 0) begin
+        count_found_drop(item.pending.pop_front(), "it was never replayed");
+      end
+      apb_read(REG_COUNTERS + 12'(4 * COUNTER_DROP_NO_CELL), data);
+      if (int'(data) != drops_before) begin
+        bench_error($sformatf("burst %0d: DROP_NO_CELL rose by %0d with %0d cells free before the burst", burst,
+                              int'(data) - drops_before, cells_before));
+      end
+      if (drops_found - found_before != int'(data) - drops_before) begin
+        bench_error($sformatf("burst %0d: %0d packets missing at replay, DROP_NO_CELL rose by %0d", burst,
+                              drops_found - found_before, int'(data) - drops_before));
+      end
+      wait_idle(3000);
+      read_free_cells(cells);
+      note($sformatf("burst %0d: %0d packets dropped, %0d free cells after it, miss_tready low for at most %0d cycles",
+                     burst, drops_found - found_before, cells, refusal_longest));
+      if (cells != CELLS) begin
+        bench_error($sformatf("burst %0d: FREE_CELLS %0d when idle, expected %0d", burst, cells, CELLS));
+      end
+    end
+    drop_search_on = 1'b0;
+    end_checks();
+  endtask
+
   // Run the tests named in +test
 
   task automatic run_test(input string name);
@@ -3686,6 +3988,8 @@ module fmp_tb;
       "upcall_reuse": test_upcall_reuse();
       "held_beat":    test_held_beat();
       "scan_order":   test_scan_order();
+      "one_bank_cells": test_one_bank_cells();
+      "kept_cells":   test_kept_cells();
       default: begin
         bench_error($sformatf("unknown test %s", name));
       end
@@ -3754,6 +4058,11 @@ module fmp_tb;
     last_marker_due = 0;
     hold_markers = 1'b0;
     deferred_rule = null;
+    drop_search_on = 1'b0;
+    drop_search_key = '0;
+    drops_found = 0;
+    refusal_run = 0;
+    refusal_longest = 0;
     window_on = 1'b0;
     window_start = 0;
     window_end = 0;
