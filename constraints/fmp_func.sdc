@@ -40,9 +40,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they are derated by 10% at every corner.
+# The SRAM macros have a typical view only, so their arcs and their setup and hold checks are
+# derated by 10% at every corner. A cell delay derate leaves the checks as they are.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # The APB handshake crosses through two-flop synchronizers, and its request and read data stay
 # stable until the synchronized toggle has arrived. One core period bounds the skew between them.
