@@ -161,7 +161,15 @@ foreach root [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set arrivals [lmap pin [clock_sinks [[$root findITerm Y] getNet]] {clock_arrival $pin}]
   set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival [iterm_name [$root findITerm A]]]}]
   lassign [$root getLocation] x y
-  set tap [late_tap $taps [expr {$mean - $insertion}] [um $x] [um $y]]
+
+  # Take the main tree's earliest tap where none is early enough. The root's input still hangs on
+  # the clock port's long net here, so its slow slew can overstate the insertion delay: the replay
+  # ready's tree of 28 registers read 240 ps or more, later than the main tree's root arrival (run
+  # 35). The stages below then make up for an insertion that is shorter once the root is fed from a
+  # tap.
+  if {[catch {late_tap $taps [expr {$mean - $insertion}] [um $x] [um $y]} tap]} {
+    set tap [lindex [lsort -real -index 1 $taps] 0]
+  }
   [$root findITerm A] disconnect
   [$root findITerm A] connect [tap_net $tap]
   $root setLocation [dbu [lindex $tap 2]] [dbu [lindex $tap 3]]

@@ -26,6 +26,13 @@ puts "cts: [dict size $macro_pins] macro clock pins taken off the tree"
 set port_cells [port_register_cells]
 puts "cts: [dict size $port_cells] port registers"
 
+# Find the registers that take replay_tready
+set ready_cells [dict create]
+foreach cell [get_fanout -from [get_ports replay_tready] -endpoints_only -flat -only_cells -trace_arcs enabled] {
+  dict set ready_cells [[sta::sta_to_db_inst $cell] getName] 1
+}
+puts "cts: [dict size $ready_cells] registers take replay_tready"
+
 # Split a list of {iterm x y} into groups of at most limit sinks, each sink within radius um of
 # its group's centroid, halving along the wider side
 proc split_sinks {sinks limit radius} {
@@ -128,7 +135,11 @@ detailed_placement
 # (run 21). The tree builder takes a gate for a leaf like a register, so on a tree shared with
 # registers the gated registers come later by the gate's delay. Port registers more than 30 um
 # from their edge stay on the main tree, which reaches the core's inner area near the mean, since
-# a few scattered registers on a tree of their own got nets 100 um wide (run 24).
+# a few scattered registers on a tree of their own got nets 100 um wide (run 24). The registers
+# that take replay_tready get a tree of their own, retimed to the mean like the others, because
+# their ready input and their outputs both have no margin for skew. On the west edge's tree the
+# replay read-pointer copies came 32 to 53 ps after the mean, and hold repair then buffered the
+# ready's net ahead of every copy (run 33).
 set clock_net [[$block findBTerm clk] getNet]
 set die [$block getDieArea]
 set edges {}
@@ -146,6 +157,8 @@ foreach iterm [$clock_net getITerms] {
   }
   if {[dict exists $port_gates [$inst getName]]} {
     append edge _gated
+  } elseif {[dict exists $ready_cells [$inst getName]]} {
+    append edge _ready
   }
   dict lappend edges $edge [list $iterm [um $x] [um $y]]
 }

@@ -154,7 +154,7 @@ report_tns
 repair_timing -setup
 report_worst_slack -max
 report_tns
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 global_connect

@@ -195,7 +195,7 @@ if {[info exists ::env(FLOW_ECO_HOLD)] && $::env(FLOW_ECO_HOLD)} {
   } else {
     repair_timing -setup -setup_margin 0
   }
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  repair_hold -hold_margin 5 -allow_setup_violations
 
   # Free the cells that the repairs resized, since a larger cell overlaps its locked neighbours
   # (four overlaps stopped the final stage's placement check)

@@ -96,6 +96,27 @@ proc first_stage {name domains} {
   return [expr {[dict exists $domains $source] && [dict get $domains $source] ne [dict get $domains $name]}]
 }
 
+# Repair hold with replay_tready's buffered net left alone, so that a hold miss at one of the
+# registers that take the ready gets its delay at that register's own input. A hold buffer on the
+# shared net slowed the setup paths into all 27 read-pointer copies (run 33).
+proc repair_hold {args} {
+  set names {}
+  set nets [list [[[ord::get_db_block] findBTerm replay_tready] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend names [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set_dont_touch [get_nets $names]
+  repair_timing -hold {*}$args
+  unset_dont_touch [get_nets $names]
+}
+
 # Edge of the die that a pin shape touches, or nothing
 proc pin_edge {box die} {
   if {[$box xMin] == [$die xMin]} {

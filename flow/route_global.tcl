@@ -32,7 +32,7 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -allow_setup_violations
+repair_hold -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_STAGE)/reports/5_1_congestion_repair.rpt
 global_connect
