@@ -174,8 +174,34 @@ foreach root [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   [$root findITerm A] connect [tap_net $tap]
   $root setLocation [dbu [lindex $tap 2]] [dbu [lindex $tap 3]]
   dict set port_roots $edge [list $root [tap_net $tap] 0]
-  puts [format "hookup: port tree at the %s edge, insertion %.1f ps, fed from %s (%.1f ps, %.1f um away)" \
-    $edge $insertion [lindex $tap 0] [lindex $tap 1] [tap_distance $tap [um $x] [um $y]]]
+
+  # Repeat the root's wire to its tree every 60 um. A root beside a tap 240 um away drove its tree
+  # through 75 ps of wire at a slew of 253 ps, and as wire delay does not scale with the corner,
+  # the replay ready's registers came 50 ps before the mean at SS and 68 ps after it at FF (run 35).
+  set net [[$root findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 1}]] / [llength $loads]}]
+  set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 2}]] / [llength $loads]}]
+  lassign [$root getLocation] root_x root_y
+  set repeaters [expr {int([um [expr {abs($load_x - $root_x) + abs($load_y - $root_y)}]] / 60.0)}]
+  set source $net
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] port_clock_repeater_${edge}_$index]
+    set output [odb::dbNet_create $block port_clock_repeater_${edge}_${index}_out]
+    $output setSigType CLOCK
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    $repeater setLocation [expr {round($root_x + ($load_x - $root_x) * $fraction)}] [expr {round($root_y + ($load_y - $root_y) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $output
+    set source $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  puts [format "hookup: port tree at the %s edge, insertion %.1f ps, fed from %s (%.1f ps, %.1f um away), %d repeaters" \
+    $edge $insertion [lindex $tap 0] [lindex $tap 1] [tap_distance $tap [um $x] [um $y]] $repeaters]
 }
 settle
 
