@@ -34,7 +34,11 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_hold -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_STAGE)/reports/5_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+
+# Route every net again. The incremental route after run 35's repair, which added 187 buffers and
+# resized 292 cells, stopped on congestion (GRT-0116) where the first route had no overflow.
+global_route -congestion_iterations 50 -congestion_report_file $::env(FLOW_STAGE)/reports/5_1_congestion_repair.rpt
 global_connect
 
 estimate_parasitics -global_routing
