@@ -96,22 +96,45 @@ proc first_stage {name domains} {
   return [expr {[dict exists $domains $source] && [dict get $domains $source] ne [dict get $domains $name]}]
 }
 
-# Repair hold with replay_tready's buffered net left alone, so that a hold miss at one of the
-# registers that take the ready gets its delay at that register's own input. A hold buffer on the
-# shared net slowed the setup paths into all 27 read-pointer copies (run 33).
-proc repair_hold {args} {
+# Nets from an input port through buffers alone, or through every combinational cell when cone is
+# set, up to the registers
+proc input_nets {port cone} {
   set names {}
-  set nets [list [[[ord::get_db_block] findBTerm replay_tready] getNet]]
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    lappend names [$net getName]
+    if {[dict exists $names [$net getName]]} {
+      continue
+    }
+    dict set names [$net getName] 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+        continue
+      }
+      if {!$cone && ![string match BUF* [$master getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       }
     }
   }
+  return [dict keys $names]
+}
+
+# Repair hold with two late inputs' nets left alone. A hold miss at a register that takes
+# replay_tready gets its delay at that register's own input: a hold buffer on the ready's shared
+# net slowed the setup paths into all 27 read-pointer copies (run 33). The miss head register's
+# hold misses come from the skid register on another port tree, and buffers placed after its
+# multiplexer also delayed miss_tvalid's select of all 450 of its bits (run 35), so the whole cone
+# of miss_tvalid is left alone and the delay goes on the skid register's side.
+proc repair_hold {args} {
+  set names [concat [input_nets replay_tready 0] [input_nets miss_tvalid 1]]
+  puts "repair_hold: [llength $names] nets of replay_tready and miss_tvalid left alone"
   set_dont_touch [get_nets $names]
   repair_timing -hold {*}$args
   unset_dont_touch [get_nets $names]
