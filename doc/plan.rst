@@ -895,7 +895,9 @@ output stage there was clocked up to 108 ps after the mean (run 21). Each
 edge's port registers within 30 um of it form one net, and the clock gates of
 its gated port registers another, since the tree builder takes a gate for a
 leaf and a gated register comes later than an ungated one by the gate's delay.
-Each net with at least 16 clock pins gets a root buffer at its centroid. Port
+The registers that take ``replay_tready`` form a net of their own, because both
+their input from the ready and their outputs have no margin for skew. Each net
+with at least 16 clock pins gets a root buffer at its centroid. Port
 registers farther inside stay on the main tree.
 
 The tree builder then builds one tree for each clock and for each port net, to
@@ -912,7 +914,10 @@ at most 40 um, each with a copy of the net's driver.
 
 Each port tree's root is then fed from the main tree at the latest buffer input
 within reach that arrives early enough for the port tree's own insertion delay,
-and moved beside it. ``BUFx2`` delay stages ahead of the root, one for each
+or at the main tree's earliest one where none does, and moved beside it. A
+``BUFx12`` repeater every 60 um on the root's wire to its tree keeps that path
+made of cells, whose delay scales with the corner as the main tree's does.
+``BUFx2`` delay stages ahead of the root, one for each
 18 ps, bring the mean arrival of its registers to the mean register arrival.
 
 A gate that is a leaf clocks its registers late by its own delay. The hookup
@@ -984,7 +989,17 @@ Global routing then repairs slew, setup with a margin of 5 ps, and hold at both
 corners with its own parasitics. Hold is repaired without margin, because a
 margin of 20 ps put 7,581 endpoints in reach and the repair did not end in ten
 minutes. The hold misses that the routed wires show are repaired in the fix
-stage.
+stage. Every net is then routed again, since the incremental
+route after the repair could stop on congestion where the first route had
+none (run 35).
+
+Every hold repair of the flow leaves two sets of nets alone: the net of
+``replay_tready`` through its buffers, and every net from ``miss_tvalid`` to
+its registers. A hold miss at a register that takes the ready then gets its
+delay at that register's own input, not on the net that feeds all 27
+read-pointer copies. The miss head register's hold misses come from the skid
+register, and their delay goes on the skid side of its hold multiplexer, not
+after it, where ``miss_tvalid`` selects all 450 bits.
 
 Detailed routing follows its guides, and the router's antenna check runs on
 the result. The routed fix stage renames any net that shares a cell's name,
