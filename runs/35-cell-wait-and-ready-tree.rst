@@ -1,0 +1,207 @@
+Cell wait, derated macro checks and a clock tree for the replay ready
+=====================================================================
+
+Run 35 built the RTL of commit a48c7c8 from synthesis, with the constraints of
+commit f74d3c0, and with the flow as it stood after each fix below: the tree
+stages of commits 9132b2e and b7d2989, the global routing of commit 09f16b4
+and the hold repair of commit 053011f. Stages that a later fix did not touch
+were not run again. Three
+changes meet in it. The receiver waits for a cell when the allocator's offer
+is empty while the free count is above zero, in place of dropping the packet.
+The SRAM macros' setup and hold checks are derated by 10%, so every macro
+input is timed against 55 ps in place of 50. The registers that take
+``replay_tready`` get a port tree of their own. Stages up to the clock trees
+ran at 4 threads and routing at 10. The SRAM views are typical only, so every
+timing figure is an estimate.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 39,368.7 um2 with macros (run 33: 39,361.8 um2). The placement
+repair ended at -1.3 ps on 11 endpoints (TNS -4.4 ps), the worst at a state
+macro's write data, which now needs 55 ps of setup::
+
+    -55.00  827.00   library setup time
+             -1.47   slack (VIOLATED)    u_lookup.u_state_way0.u_macro/wd_in[27]
+
+The receiver's new wait adds the allocator's offer valid to the head stage's
+load. With ideal clocks on the placed database, that path had 140 ps to spare
+(``u_cell_alloc.first_candidate_found`` to ``u_miss_rx.room[8]``).
+
+Clock trees
+-----------
+
+The tree stage put the 28 registers at the west edge that take
+``replay_tready`` on ``port_clock_west_ready``. The first hookup stopped::
+
+    Error: clock_hookup.tcl, 171 no clock tree net within reach arrives before 484.5758788545279 ps
+
+The hookup reads each port tree's insertion delay from its root's input, which
+still hangs on the clock port's long net at that point. For the west edge's
+gated tree of 1,169 registers that read 376 ps, later than the main tree's
+root arrival. The hookup now takes the main tree's earliest tap in that case,
+and its delay stages make up the rest.
+
+The second hookup brought the 28 ready registers to within 8.9 ps of the mean
+register arrival (in run 33 the copies were 32 to 53 ps late), and every port
+register to within 28.1 ps. The tree repair met -10.1 ps, and the hold repair
+then inserted 4,814 buffers and left -42.6 ps. Read on that database, the
+copies were clocked 50 ps before the reference arrival at SS (early capture
+against the reference's late arrival) and 68 ps after it at FF, because the
+tree's root stood beside its tap, 240 um away, and drove its tree through
+75 ps of wire at a slew of 253 ps. Wire delay does not scale with the corner
+as the main tree's cells do. The FF hold repair therefore put three buffers on
+each copy's ready path, now at the copy's own input, since the ready's
+buffered net is kept out of hold repair::
+
+    replay_tready (in)                              1098.1
+    _089051_/Y               BUFx2     (10 loads)   1185.8
+    _089062_/Y               AND3x1                 1242.1
+    hold25210/Y, hold23244/Y BUFx2     hold         1290.7
+    _089063_/Y               AO21x1                 1318.7
+    hold23245/Y              BUFx2     hold         1348.4
+    slack                                            -42.9
+
+Each port tree's root wire now gets a ``BUFx12`` repeater every 60 um (13 in
+all). From the same tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree repair, placement parasitics
+     - Without repeaters
+     - With repeaters
+   * - ``replay_tready`` to ``port_select[14]``
+     - -42.9 ps
+     - +8.0 ps (one hold buffer)
+   * - Copies after the reference at FF
+     - 68 ps
+     - 49 ps
+   * - Setup after the tree repair
+     - -10.1 ps (TNS -0.49 ns)
+     - -13.4 ps (TNS -0.13 ns)
+   * - Hold buffers
+     - 4,814
+     - 4,433
+   * - Setup after the hold repair
+     - -42.6 ps (TNS -3.74 ns)
+     - -42.7 ps (TNS -4.89 ns)
+   * - Hold after the hold repair
+     - +9.5 ps
+     - +9.8 ps
+   * - Port registers from the mean (hookup)
+     - 28.1 ps
+     - 26.7 ps
+   * - Macro clock leads
+     - 39.5 to 55.6 ps
+     - 42.2 to 55.0 ps
+
+With the repeaters the worst path is ``miss_tvalid`` into the miss head
+register's hold multiplexer (``u_miss_rx.main_data[175]``), through two hold
+buffers. Their hold path starts at the skid register, which hangs on the west
+edge's gated port tree and reaches the head register 51 ps early at FF::
+
+    u_miss_rx.skid_data[175]/CLK     268.1   (port_clock_west_gated, FF)
+    u_miss_rx.main_data[175]/CLK     319.5   (port_clock_west, FF)
+    hold21720/Y, _105586_/Y (OA211), hold21721/Y, _105587_/Y (AOI21), hold21722/Y
+    slack                             17.1   (after the repair)
+
+Buffers after the multiplexer also delay ``miss_tvalid``'s select of all
+450 bits. Hold repair now leaves the 966 nets from ``miss_tvalid`` to its
+registers alone, as it does the ready's buffered net, so the delay goes on the
+skid register's side. From the same tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the hold repair, placement parasitics
+     - ``miss_tvalid`` cone repaired
+     - Cone left alone
+   * - Setup
+     - -42.7 ps (TNS -4.89 ns)
+     - -13.4 ps (TNS -0.16 ns)
+   * - Hold buffers
+     - 4,433
+     - 4,336
+   * - Hold
+     - +9.8 ps
+     - +8.8 ps
+
+Global routing
+--------------
+
+Without repeaters, global routing had no overflow and read -114.5 ps. Its
+repair reached -73.7 ps (2,368 endpoints, nearly all the miss head register's
+data from ``miss_tvalid``) and inserted 181 hold buffers, and the incremental
+route after it stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage now ends the incremental route with congestion allowed and then
+routes every net again. With repeaters and the ``miss_tvalid`` cone still
+repaired for hold, global routing had no overflow and read -99.8 ps, hold
++0.7 ps. The repair reached -66.0 ps and inserted 73 hold buffers, and after
+the second full route the design read -71.4 ps (TNS -40.8 ns) and hold
+-1.4 ps, without overflow. Detailed routing of that database was stopped at
+80% of its first pass (9,285 violations) to go on from the database with the
+cone left alone.
+
+Global routing with the cone left alone
+---------------------------------------
+
+From the tree database with both fixes, global routing had no overflow and
+read -69.2 ps, hold +2.9 ps. The repair reached -53.2 ps without a hold
+buffer, and after the second full route the design read -66.9 ps (TNS
+-27.2 ns), hold +4.2 ps, without overflow. Of the 1,807 endpoints that missed,
+565 were bank write data (now against 55 ps of setup), 254 the lookup's
+write-buffer words, 253 the miss head register's data and 128 its user bits.
+The replay outputs read -0.1 ps and the ready's paths into the copies
+-18.5 ps. The worst path is again ``miss_tvalid`` into the miss head register,
+which is clocked 71 ps before the reference arrival that the port budgets
+count from::
+
+    miss_tvalid (in)                                933.2   (reference 502.3 + 365)
+    _104660_/Y               AO21x1                1036.4
+    _104677_/Y               AND2x4    head load    1065.2
+    place13035 ... place13025          5 buffers   1268.3   (450 loads)
+    _106166_/Y, _106167_/Y   OA211, AOI21          1332.8
+    u_miss_rx.main_data[5]/CLK                      430.9
+    slack                                           -53.4
+
+The port trees bring each port register's mean of early and late arrival to
+the mean register arrival. Setup at SS compares the register's early arrival
+with the reference's late one, and hold at FF the other way round. With the
+5% derate on each clock path, a port register therefore loses about a tenth of
+the clock's insertion delay, about 50 ps at SS, on both checks. A register
+that only captures an input can be clocked later than the mean, within the
+45.5 ps that sign-off allows, and one that only drives an output earlier. The
+flow does not do that yet.
+
+Detailed routing
+----------------
+
+Detailed routing at 10 threads took 28 min 44 s and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The fix stage's extraction of the routed database read, at both corners::
+
+    eco: 1212 endpoints miss setup
+    eco: 157 endpoints miss hold
+    worst slack max -69.19
+    worst slack min -22.07
+    tns max -18256.53
+    tns min -650.12
+
+The first fix round (Vt swaps on the missing paths, port trees retimed, then
+repair and routing again) had started when the run was stopped for this
+record.
+
+
+What was not run
+----------------
+
+The fix rounds beyond the start of the first, the final stage and the whole
+sign-off were not run on this RTL, so none of its figures is signed off. The clock report, the drop
+analysis, the scan shift simulation and the reduced outline were not run.

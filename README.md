@@ -17,14 +17,19 @@ edges).
 ## Status
 
 The design is **not signed off**. What is open is listed in `signoff/pending`. The current RTL (commit
-ccc9c23) changes the replay output stage: 27 copies of its read pointer, each selecting 16 port bits, and
-a next state for every register that takes `replay_tready` built from registers alone, so that the
-ready passes at most two gates. Run 33 built it from synthesis through global routing, without overflow, into
-detailed routing, and was not finished. Its tree stages clock the 27 copies 32 to 53 ps after the arrival that the port
-budgets count from, and the hold repair then buffered the ready's net ahead of every copy, which left
-setup at -59.1 ps before global routing and -27.3 ps after its repair there
-(`runs/32-replay-ready-restructured.rst`). The figures below are those
-of run 29, on the RTL before this change.
+a48c7c8) has two changes since the last whole sign-off. The replay output stage has 27 copies of its
+read pointer, each selecting 16 port bits, and every register that takes `replay_tready` gets its next
+state from registers alone, so that the ready passes at most two gates (commit ccc9c23). The miss
+receiver waits for a cell, with `miss_tready` low, when the allocator's offer is empty while cells are
+free, and drops a packet for no cell only when none is free (bench tests `one_bank_cells` and
+`kept_cells`). The constraints now derate the SRAM macros' setup and hold checks by 10% as well as their
+arcs (commit f74d3c0). Run 35 built this RTL from synthesis with the current flow, in which the registers
+that take `replay_tready` have a port tree of their own and each port tree's root wire is repeated.
+It routed without a violation, and its extraction before any fix round read -69.2 ps of setup at 1,212
+endpoints and -22.1 ps of hold at 157, with the miss head register's select from `miss_tvalid` and the
+banks' write data, now checked against 55 ps, as the largest groups. Its fix rounds, final stage and
+sign-off were not run, and nothing of it is signed off (`runs/35-cell-wait-and-ready-tree.rst`). The figures below are those of run 29, on the RTL before both
+changes, and with the macros' checks not derated.
 
 The RTL before the replay change (commit
 a8de853) was built from synthesis to detailed routing in run 21. Run 27 took run 21's repaired placement
@@ -62,7 +67,7 @@ stopped, and its sign-off has not passed. Figures of run 29 are in `runs/signoff
 | Power, sustained workload | | 162.6 mW at TT | run 29, sign-off's `power` |
 | Whole sign-off run | SIGNOFF PASS | FAIL on two stale pending rows, now removed; rtl and slack open, as above | run 29 |
 | Static IR drop | 3% per rail | VDD 1.39% (9.8 mV), VSS 1.37% (9.6 mV) | run 29, sign-off's `ir` |
-| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | `equiv` and `gatesim` pass; `rtl` passed on run 27's database with `--seed 2` and failed with the default draw and `--seed 3`, and failed in run 29's whole run | runs 27 and 29 |
+| Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | `equiv` and `gatesim` pass; `rtl` passed on run 27's database with `--seed 2` and failed with the default draw and `--seed 3`, failed in run 29's whole run, and on run 35's repaired tree database failed with the default draw and passed all 7 items with `--seed 2` | runs 27, 29 and 35 |
 | DRC and LVS | no error beyond a stock block's | both pass | run 29 |
 | SLVT share | at most 25% | 5.6% of 90,419 standard cells | run 29, `scripts/check_targets.tcl` |
 | Outline | aspect 1.3, 48% | die 260.928 x 339.120 um, fixed as a constant of the plan; 48.9% of the core covered | run 29, `scripts/check_targets.tcl` |
@@ -72,19 +77,20 @@ stopped, and its sign-off has not passed. Figures of run 29 are in `runs/signoff
 | Scan shift through every chain | every chain shifts | passes on the final netlist (175 s) | run 29, `scripts/scan_shift` |
 | Reduced outline | signed off, pins unchanged | routed clean from run 21's final database; pin comparison passes and rejects its planted faults; setup -105.4 ps at SS, hold -14.3 ps at FF, port registers 121.6 ps from the mean, 6 pins over the slew limit (sign-off's timing checks only); 55.7% of the core covered | run 26 |
 | Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) at the freeze; 39,354 um2 with macros for the current RTL | runs 10 and 19 |
-| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in runs 27 and 29 |
-| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in runs 27 and 29 |
-| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`; sign-off's `goals` in runs 27 and 29 |
-| Coverage | 90% of lines and branches | 100% of lines (2,088), 99.74% of branches (772 of 774) | `make bench`, commit a8de853; `coverage` passed in runs 27 and 29 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=4` on the tests of commit 878f643 with the RTL of commit a8de853; `mutants` passed in runs 21, 23, 27 and 29 |
-| Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate`, commit a8de853 |
+| Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`, commit a48c7c8; sign-off's `goals` in runs 27 and 29 |
+| Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | bench runs `workload`, commit a48c7c8; sign-off's `goals` in runs 27 and 29 |
+| Install to first replay beat | at most 9 cycles | 8 at each of seeds 1 to 5 | bench runs `workload`, commit a48c7c8; sign-off's `goals` in runs 27 and 29 |
+| Coverage | 90% of lines and branches | 100% of lines (2,093), 99.75% of branches (784 of 786) | `make bench`, commit a48c7c8; `coverage` passed in runs 27 and 29 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, and 20 of 20 in control. Mutant 106, which let the aging scan start a queued entry in way 0 ahead of a free in way 1 of its set, is caught by the bench test `scan_order` | `make bench THREADS=6`, commit a48c7c8; `mutants` passed in runs 21, 23, 27 and 29 |
+| Four-state check | no unknown control output after reset | passes; fails with the resets held off | `make fourstate`, commit a48c7c8 |
 
 Timing figures use the fakeram macros' typical-only views with a 10% derate, so they are estimates,
 and so are the drop figures, which rest on the macros' stated power.
 
-The fourth design review found one fault that the RTL still has: kept upcall cells can fill the
-allocator's prefetch slots, so that a packet is dropped for want of a cell while the free lists hold
-about a thousand (`doc/design_review.rst`, fourth review, finding 2). The bench does not produce it.
+The fourth design review's finding 2, kept upcall cells that fill the allocator's prefetch slots so that
+a packet was dropped for want of a cell while about a thousand were free, is fixed in commit a48c7c8 by
+the receiver's wait for a cell. Bench tests `kept_cells` and `one_bank_cells` cover it and the case of
+free cells in one descriptor bank's list. Both failed on the RTL before it.
 
 ## RTL freeze
 
@@ -129,10 +135,10 @@ only, the Debian package `rumur`.
 This runs the lock, design, bench and coverage checks of `signoff` with the mutants, the four-state check in
 Icarus, synthesis and the flow through placement with its constraint and layout checks, `signoff run
 --early` on the placed database, the floorplan and scan check, and that check's fault test. CI runs it
-through `.ci/run`. The RTL checks and the layout checks run side by side. `.ci/run` passed in 26 min 43 s from a clean clone of commit 2e00a67 with an empty home
-folder on an otherwise idle machine, against the 20 minutes that CI aims at. With 11 threads the bench,
-coverage and mutants were done after 897 s (1,702 s for the mutants alone at 8 threads before), so the
-synthesis and timing-driven placement of the layout checks now set the time. Other targets:
+through `.ci/run`. The RTL checks and the layout checks run side by side. `.ci/run` passed in 26 min 50 s from a clean clone of commit 55f6eb4 with an empty home
+folder, beside a layout run on the same machine, against the 20 minutes that CI aims at. With 11 threads
+the bench, coverage and mutants took 1,127 s there, and the synthesis and timing-driven placement of
+the layout checks ran beside them. Other targets:
 
 | Target | What it does |
 |---|---|
