@@ -1144,7 +1144,8 @@ module fmp_tb;
     end
   endtask
 
-  function automatic bit bench_quiet();
+  // Whether the bench has nothing left to send and no port moves
+  function automatic bit ports_quiet();
     if (miss_packet != null || miss_queue.size() != 0 || delayed.size() != 0) begin
       return 1'b0;
     end
@@ -1154,13 +1155,22 @@ module fmp_tb;
     if (replay_open || upcall_open || drained_valid || replay_tvalid || upcall_tvalid) begin
       return 1'b0;
     end
+    return 1'b1;
+  endfunction
+
+  function automatic bit bench_quiet();
+    if (!ports_quiet()) begin
+      return 1'b0;
+    end
     if (installs_on && host_has_work()) begin
       return 1'b0;
     end
     return model.quiet();
   endfunction
 
-  task automatic wait_idle(input int limit);
+  // Wait until the block is idle, or with model_too clear until only the ports are quiet, for a
+  // test whose model is out of step
+  task automatic wait_idle(input int limit, input bit model_too = 1'b1);
     int quiet_cycles;
     int waited;
     quiet_cycles = 0;
@@ -1168,14 +1178,18 @@ module fmp_tb;
     while (quiet_cycles < IDLE_CYCLES) begin
       @(negedge clk);
       waited++;
-      if (bench_quiet()) begin
+      if (model_too ? bench_quiet() : ports_quiet()) begin
         quiet_cycles++;
       end else begin
         quiet_cycles = 0;
       end
       if (waited > limit) begin
-        bench_error($sformatf("block not idle after %0d cycles", limit));
-        model.report_unquiet();
+        if (model_too) begin
+          bench_error($sformatf("block not idle after %0d cycles", limit));
+          model.report_unquiet();
+        end else begin
+          bench_error($sformatf("ports still moving after %0d cycles", limit));
+        end
         return;
       end
     end
@@ -3730,28 +3744,6 @@ module fmp_tb;
     return total;
   endfunction
 
-  // Wait until the bench has nothing left to send and no port moves
-  task automatic wait_ports_quiet(input int limit);
-    int quiet_cycles;
-    int waited;
-    quiet_cycles = 0;
-    waited = 0;
-    while (quiet_cycles < IDLE_CYCLES) begin
-      @(negedge clk);
-      waited++;
-      if (miss_packet == null && miss_queue.size() == 0 && delayed.size() == 0 && install_queue.size() == 0
-          && !install_valid && !replay_open && !upcall_open && !replay_tvalid && !upcall_tvalid && !drained_valid) begin
-        quiet_cycles++;
-      end else begin
-        quiet_cycles = 0;
-      end
-      if (waited > limit) begin
-        bench_error($sformatf("ports still moving after %0d cycles", limit));
-        return;
-      end
-    end
-  endtask
-
   // Park packets of 1 to 300 bytes on the keys in random turn until the free cells, counted from
   // free, come down to target
   task automatic park_until_free(input flow_rule keys[$], input int free, input int target);
@@ -3766,7 +3758,7 @@ module fmp_tb;
       free -= (length + CELL_BYTES - 1) / CELL_BYTES;
     end
     wait_miss_idle(6000);
-    wait_ports_quiet(3000);
+    wait_idle(3000, 1'b0);
   endtask
 
   // A packet of 3 to 8 cells after a core reset and a fill that leaves 17 to 22 cells free, in
@@ -3928,7 +3920,7 @@ module fmp_tb;
 
       // Count the parked cells, then install the parked key
       if (burst == 1) begin
-        wait_ports_quiet(3000);
+        wait_idle(3000, 1'b0);
         read_free_cells(cells);
         if (cells != CELLS - cells_held()) begin
           bench_error($sformatf("burst 1: FREE_CELLS %0d with %0d packets of key %0d parked, expected %0d", cells,
@@ -3936,7 +3928,7 @@ module fmp_tb;
         end
         install_plain(parked);
       end
-      wait_ports_quiet(4000);
+      wait_idle(4000, 1'b0);
 
       // Take packets that never came out as dropped, then compare with the counter
       item = model.entry(parked.key);
