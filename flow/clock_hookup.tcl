@@ -163,10 +163,9 @@ foreach root [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   lassign [$root getLocation] x y
 
   # Take the main tree's earliest tap where none is early enough. The root's input still hangs on
-  # the clock port's long net here, so its slow slew can overstate the insertion delay: the replay
-  # ready's tree of 28 registers read 240 ps or more, later than the main tree's root arrival (run
-  # 35). The stages below then make up for an insertion that is shorter once the root is fed from a
-  # tap.
+  # the clock port's long net here, so its slow slew can overstate the insertion delay: the west
+  # edge's gated tree read 376 ps, later than the main tree's root arrival allows (run 35). The
+  # stages below then make up for an insertion that is shorter once the root is fed from a tap.
   if {[catch {late_tap $taps [expr {$mean - $insertion}] [um $x] [um $y]} tap]} {
     set tap [lindex [lsort -real -index 1 $taps] 0]
   }
@@ -176,8 +175,9 @@ foreach root [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   dict set port_roots $edge [list $root [tap_net $tap] 0]
 
   # Repeat the root's wire to its tree every 60 um. A root beside a tap 240 um away drove its tree
-  # through 75 ps of wire at a slew of 253 ps, and as wire delay does not scale with the corner,
-  # the replay ready's registers came 50 ps before the mean at SS and 68 ps after it at FF (run 35).
+  # through 75 ps of wire at a slew of 253 ps. Wire delay does not scale with the corner, and with
+  # the repeaters the replay ready's registers came 49 ps after the reference arrival at FF in
+  # place of 68 (run 35).
   set net [[$root findITerm Y] getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $loads {lindex [$iterm getAvgXY] 1}]] / [llength $loads]}]

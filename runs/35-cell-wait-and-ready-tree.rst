@@ -47,10 +47,12 @@ register arrival (in run 33 the copies were 32 to 53 ps late), and every port
 register to within 28.1 ps. The tree repair met -10.1 ps, and the hold repair
 then inserted 4,814 buffers and left -42.6 ps. Read on that database, the
 copies were clocked 50 ps before the reference arrival at SS (early capture
-against the reference's late arrival) and 68 ps after it at FF, because the
-tree's root stood beside its tap, 240 um away, and drove its tree through
-75 ps of wire at a slew of 253 ps. Wire delay does not scale with the corner
-as the main tree's cells do. The FF hold repair therefore put three buffers on
+against the reference's late arrival) and 68 ps after it at FF (late capture
+against the reference's early arrival). Most of that is the clock derate on
+both paths, which the section on global routing comes back to. The rest came
+from the tree's root, which stood beside its tap, 240 um away, and drove its
+tree through 75 ps of wire at a slew of 253 ps. Wire delay does not scale with
+the corner as the main tree's cells do. The FF hold repair put three buffers on
 each copy's ready path, now at the copy's own input, since the ready's
 buffered net is kept out of hold repair::
 
