@@ -1070,6 +1070,20 @@ serves. After the second round's routing, run 29's replay outputs missed by
 25.2 ps at sign-off, most of it on the wire of one read-pointer copy's 65 loads,
 and hold, slew and clock-pin slew were met.
 
+A last stage (``flow/eco_paths.tcl``) repairs setup once more on the third
+round's result with a margin of 8 ps, since the nets that a repair makes have no
+parasitics in its session and are timed as short wires. It swaps Vt, sizes and
+buffers, but removes no buffer, then repairs hold with a margin of 5 ps and
+routes the design again as the fix stage does. The cone of ``miss_tvalid`` is
+left alone: the repair stopped on its first gate, whose guides reach only one
+of its two pins (RSZ-0074), and its paths meet setup. On run 35 the third
+round left four port paths 1.4 to 3.7 ps short (``upcall_tready`` into two
+upcall output registers, and two replay outputs). A session of its own extracts
+the result. A third swaps the launching register of each path that still
+misses for its SLVT twin, which keeps every wire, and keeps a swap only if the
+register's own paths still meet setup and hold and the endpoint gains. Another
+session reads the timing with the parasitics ahead of the constraints.
+
 Floorplan
 ---------
 

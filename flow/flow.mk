@@ -116,7 +116,7 @@ flow-cts: $(FLOW_STAGE)/4_3_repaired.odb
 
 # Routing stages, and every stage after them, at the routing thread count
 $(FLOW_STAGE)/5_1_global.odb $(FLOW_STAGE)/5_2_routed.odb $(FLOW_STAGE)/5_3_eco.odb $(FLOW_STAGE)/5_4_eco.odb $(FLOW_STAGE)/5_5_eco.odb \
-$(FLOW_STAGE)/6_final.odb $(FLOW_STAGE)/6_final.gds handoff: private STAGE_THREADS = $(ROUTE_THREADS)
+$(FLOW_STAGE)/5_6_eco.odb $(FLOW_STAGE)/6_final.odb $(FLOW_STAGE)/6_final.gds handoff: private STAGE_THREADS = $(ROUTE_THREADS)
 
 $(FLOW_STAGE)/5_1_global.odb: $(FLOW_STAGE)/4_3_repaired.odb flow/route_global.tcl
 	@mkdir -p $(FLOW_STAGE)/reports
@@ -147,11 +147,20 @@ $(FLOW_STAGE)/5_4_eco.odb: $(FLOW_STAGE)/5_3_eco.odb flow/eco.tcl flow/eco_clock
 $(FLOW_STAGE)/5_5_eco.odb: $(FLOW_STAGE)/5_4_eco.odb flow/eco.tcl
 	$(call flow_run,5_5_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=0 FLOW_ECO_ROUND=3)
 
-flow-route: $(FLOW_STAGE)/5_5_eco.odb
+# A last setup repair with a margin on the Vt round's result, which routes the design again, its
+# extraction, SLVT twins for the registers that launch the paths still missing, and the timing of
+# the result
+$(FLOW_STAGE)/5_6_eco.odb: $(FLOW_STAGE)/5_5_eco.odb flow/eco_paths.tcl
+	$(call flow_run,5_6_eco,flow/eco_paths.tcl,FLOW_ECO_STEP=repair)
+	$(call flow_run,5_6_extract,flow/eco_paths.tcl,FLOW_ECO_STEP=extract)
+	$(call flow_run,5_6_swap,flow/eco_paths.tcl,FLOW_ECO_STEP=swap)
+	$(call flow_run,5_6_report,flow/eco_paths.tcl,FLOW_ECO_STEP=report)
+
+flow-route: $(FLOW_STAGE)/5_6_eco.odb
 
 # Fill, the final database and its views, then the GDS merged by the flow's KLayout script
-$(FLOW_STAGE)/6_final.odb: $(FLOW_STAGE)/5_5_eco.odb flow/finish.tcl
-	$(call flow_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_5_eco)
+$(FLOW_STAGE)/6_final.odb: $(FLOW_STAGE)/5_6_eco.odb flow/finish.tcl
+	$(call flow_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_6_eco)
 
 $(FLOW_STAGE)/6_final.gds: $(FLOW_STAGE)/6_final.odb
 	$(ORFS) RESULTS_DIR=$(FLOW_STAGE) OBJECTS_DIR=$(FLOW_STAGE)/objects LOG_DIR=$(FLOW_STAGE)/logs \
@@ -193,8 +202,8 @@ TARGETS_BUILD = $(CURDIR)/build/targets
 TARGETS_DATABASE ?= $(FLOW_STAGE)/6_final.odb
 # The clock report reads the routed database with the parasitics that the routed fix stage
 # extracted
-CLOCK_DATABASE ?= $(FLOW_STAGE)/5_5_eco.odb
-CLOCK_SPEF ?= $(FLOW_STAGE)/5_4_eco.spef
+CLOCK_DATABASE ?= $(FLOW_STAGE)/5_6_eco.odb
+CLOCK_SPEF ?= $(FLOW_STAGE)/5_6_eco.spef
 
 .PHONY: scan-shift scan-shift-fault check-targets check-targets-fault clock-report clock-report-fault
 .PHONY: rtl-equiv rtl-equiv-fault

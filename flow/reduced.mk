@@ -78,7 +78,7 @@ flow-reduced-cts: $(REDUCED_STAGE)/4_3_repaired.odb
 
 # Routing stages, and every stage after them, at the routing thread count as in the base
 $(REDUCED_STAGE)/5_1_global.odb $(REDUCED_STAGE)/5_2_routed.odb $(REDUCED_STAGE)/5_3_eco.odb $(REDUCED_STAGE)/5_4_eco.odb $(REDUCED_STAGE)/5_5_eco.odb \
-$(REDUCED_STAGE)/6_final.odb $(REDUCED_STAGE)/6_final.gds handoff-reduced: private STAGE_THREADS = $(ROUTE_THREADS)
+$(REDUCED_STAGE)/5_6_eco.odb $(REDUCED_STAGE)/6_final.odb $(REDUCED_STAGE)/6_final.gds handoff-reduced: private STAGE_THREADS = $(ROUTE_THREADS)
 
 $(REDUCED_STAGE)/5_1_global.odb: $(REDUCED_STAGE)/4_3_repaired.odb flow/route_global.tcl
 	@mkdir -p $(REDUCED_STAGE)/reports
@@ -100,11 +100,17 @@ $(REDUCED_STAGE)/5_4_eco.odb: $(REDUCED_STAGE)/5_3_eco.odb flow/eco.tcl flow/eco
 $(REDUCED_STAGE)/5_5_eco.odb: $(REDUCED_STAGE)/5_4_eco.odb flow/eco.tcl
 	$(call reduced_run,5_5_eco,flow/eco.tcl,FLOW_ECO_STEP=repair FLOW_ECO_HOLD=0 FLOW_ECO_ROUND=3)
 
-flow-reduced-route: $(REDUCED_STAGE)/5_5_eco.odb
+$(REDUCED_STAGE)/5_6_eco.odb: $(REDUCED_STAGE)/5_5_eco.odb flow/eco_paths.tcl
+	$(call reduced_run,5_6_eco,flow/eco_paths.tcl,FLOW_ECO_STEP=repair)
+	$(call reduced_run,5_6_extract,flow/eco_paths.tcl,FLOW_ECO_STEP=extract)
+	$(call reduced_run,5_6_swap,flow/eco_paths.tcl,FLOW_ECO_STEP=swap)
+	$(call reduced_run,5_6_report,flow/eco_paths.tcl,FLOW_ECO_STEP=report)
+
+flow-reduced-route: $(REDUCED_STAGE)/5_6_eco.odb
 
 # Fill, the final database and its views, then the GDS
-$(REDUCED_STAGE)/6_final.odb: $(REDUCED_STAGE)/5_5_eco.odb flow/finish.tcl
-	$(call reduced_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_5_eco)
+$(REDUCED_STAGE)/6_final.odb: $(REDUCED_STAGE)/5_6_eco.odb flow/finish.tcl
+	$(call reduced_run,6_final,flow/finish.tcl,FLOW_ROUTED=5_6_eco)
 
 $(REDUCED_STAGE)/6_final.gds: $(REDUCED_STAGE)/6_final.odb
 	$(ORFS) RESULTS_DIR=$(REDUCED_STAGE) OBJECTS_DIR=$(REDUCED_STAGE)/objects LOG_DIR=$(REDUCED_STAGE)/logs \
@@ -162,7 +168,7 @@ check-pins: compare-pins compare-pins-fault
 # checks on its final database. Each runs even if one before it failed, and the target fails if
 # any of them did.
 REDUCED_CHECKS = TARGETS_DATABASE=$(REDUCED_STAGE)/6_final.odb TARGETS_BUILD=$(CURDIR)/build/targets/reduced \
-                 CLOCK_DATABASE=$(REDUCED_STAGE)/5_5_eco.odb CLOCK_SPEF=$(REDUCED_STAGE)/5_4_eco.spef
+                 CLOCK_DATABASE=$(REDUCED_STAGE)/5_6_eco.odb CLOCK_SPEF=$(REDUCED_STAGE)/5_6_eco.spef
 
 signoff-reduced: flow-reduced
 	@mkdir -p build/signoff
