@@ -196,14 +196,192 @@ The fix stage's extraction of the routed database read, at both corners::
     tns max -18256.53
     tns min -650.12
 
-The first fix round (Vt swaps on the missing paths, port trees retimed, then
-repair and routing again) had started when the run was stopped for this
-record.
+Read in the order that sign-off uses (parasitics ahead of the constraints),
+the routed database's misses fell into a few groups, worst first by count:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Worst
+   * - ``u_replay.read_state`` into the banks' inputs
+     - 407
+     - -40.4 ps
+   * - ``u_replay.port_select`` copies to ``replay_tdata`` and ``replay_tuser``
+     - 234
+     - -41.5 ps
+   * - Lookup match and operation into the write buffer's words
+     - 195
+     - -43.0 ps
+   * - Replay queue into the output stage
+     - 46
+     - -52.1 ps
+   * - ``u_upcall.upcall_tdata`` to its output
+     - 1
+     - -69.2 ps
+
+The miss head register, the worst group at global routing, no longer missed.
+
+Fix rounds
+----------
+
+The three rounds of the fix stage ran as committed, at 10 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Routed and extracted
+   * - First (``5_3_eco``)
+     - 3,445 cells swapped to SLVT, 15 clock chains retimed, 231 slew buffers,
+       setup repair from -26.2 ps to +0.4 ps on its estimate, 590 hold buffers;
+       every net routed again (28 min 55 s, 0 violations, 0 antenna violations)
+     - -22.2 ps (TNS -0.35 ns), hold -0.6 ps
+   * - Second (``5_4_eco``)
+     - 124 cells swapped, 2 clock chains retimed, one clock pin moved, six clock
+       nets split, one capture clock delayed (``u_upcall.upcall_tdata[211]``),
+       40 slew buffers, setup repair from -10.1 to +0.6 ps, 22 hold buffers;
+       routed again (28 min 03 s, 0 violations, 0 antenna violations)
+     - -3.7 ps at 8 endpoints, hold +0.2 ps
+   * - Third (``5_5_eco``), Vt swaps alone
+     - 22 cells swapped, 5,517 SLVT cells in all
+     - -3.7 ps at 4 endpoints (TNS -9.1 ps), hold +0.2 ps
+
+The stage's own extraction session reads the constraints before the
+parasitics, and after the second round it reported -10.7 ps at 23 endpoints
+and hold -1.5 ps. Read with the parasitics first, as the third round and
+sign-off read them, the same database gave the -3.7 ps above. The four paths
+left were all port paths::
+
+    u_upcall.upcall_tdata[211]/D   -3.70   upcall_tready through a 60 um wire from an OA211
+    replay_tuser[47]               -2.42
+    u_upcall.upcall_tdata[210]/D   -1.60
+    replay_tdata[99]               -1.38
+
+First sign-off
+--------------
+
+The final stage on the third round's result and the whole sign-off
+(``signoff run signoff/fmp.toml --record -j 10``, in a checkout of commit
+bd8a1e0) failed setup by as little as the flow had read::
+
+    fail setup/func/SS: -0.003072 ns, upcall_tready to u_upcall.upcall_tdata[211]$_DFFE_PP_/D; 2 of 32731 endpoints miss
+    fail output_setup/func/SS: -0.00305 ns, u_replay.port_select[5]$_DFF_P_/QN to replay_tuser[47]; 3 of 918 endpoints miss
+
+Every other timing item, hold at every corner in both modes included, passed,
+as did clocks, electrical, DRC, LVS and the drop. The ``lock`` check had no
+lock to compare in that checkout.
+
+Last setup stage
+----------------
+
+The stage that follows the third round (``flow/eco_paths.tcl``, commit 82af3c7)
+repairs setup again with a margin of 8 ps, because the nets that a repair makes
+have no parasitics in its session. Its first attempts stopped in OpenROAD::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_104660_/Y' and net '_049041_' ...: found route to 1 pins, expected 2
+    [ERROR DRT-1231] Pin u_replay.list_key\[0\]\[116\]$_DFFE_PP_/SE does not have access point
+
+The net is the first gate of ``miss_tvalid``'s cone, which failed the same way
+after a fresh global route, and without an incremental global route the repair
+crashed in the router's callback. The cone meets setup and is now left alone in
+this repair, as in every hold repair. The router stopped on a pin of a net that
+no repair had touched when only the touched nets were routed again, so the stage
+routes every net again, as the fix stage does.
+
+.. code-block:: text
+
+   setup repair (estimate)   59 endpoints within 8 ps, -3.70 -> +8.11 ps, 63 cells resized (37 Vt), 1 buffer
+   hold repair               43 endpoints, 35 hold buffers
+   eco_paths: 56 cells resized, 93075 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.       (30 min 34 s, 10 threads)
+   [INFO ANT-0002] Found 0 net violations.
+   routed and extracted      -2.67 ps at replay_tdata[79], hold +2.58 ps
+
+The path left starts at ``u_replay.port_select[15]``, a read-pointer copy whose
+data path was all SLVT already. The stage's last step swaps a launching register
+for its SLVT twin when its own paths still meet setup and hold::
+
+   eco_paths: u_replay.port_select\[15\]$_DFF_P_ swapped to SLVT, replay_tdata[79] from -2.7 to 18.8 ps, hold 17.7 ps
+   worst slack max 4.20
+   worst slack min 2.58
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics read first, slow and fast corners
+     - Third round
+     - Last setup stage
+   * - Setup
+     - -3.70 ps (4 endpoints, TNS -9.1 ps)
+     - +4.20 ps
+   * - Hold
+     - +0.20 ps
+     - +2.58 ps
+   * - Router and antenna violations
+     - 0 and 0
+     - 0 and 0
+
+Sign-off
+--------
+
+The final stage on the last setup stage's result and the whole sign-off
+(``signoff run signoff/fmp.toml --record -j 10``, in a checkout of commit
+82af3c7, 2 h 2 min)::
+
+    SIGNOFF FAIL fmp (not signed off): 25 passed; failed: slack; open: rtl
+
+``slack`` failed only on its two pending rows, under which nothing failed any more, and the rows are removed. Every setup and hold item passed at every corner in both modes. ``rtl`` failed its default draw as before (306 registers of the RTL and 287 of the netlist without a partner). Every other check passed. The run was not repeated without the two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 29
+     - Run 35, first sign-off
+     - Run 35, after the last setup stage
+   * - Setup at SS, ``func``
+     - -4.2 ps
+     - -3.1 ps (2 endpoints)
+     - +4.0 ps
+   * - Output setup at SS, ``func``
+     - -25.2 ps
+     - -3.1 ps (3 endpoints)
+     - met
+   * - Setup at TT and FF
+     - +37.4 and +68.3 ps
+     - +68.2 and +102.3 ps
+     - +70.3 ps and +102.0 ps
+   * - Hold at SS, TT and FF
+     - +9.2, +8.4 and +2.9 ps
+     - +4.2, +4.6 and +2.5 ps
+     - +7.9 ps, +5.1 ps and +4.5 ps
+   * - Drop
+     - 1.39%
+     - 1.37%
+     - 1.37% (9.6 mV)
+   * - Power at TT
+     - 162.6 mW
+     - 162.4 mW
+     - 162.4 mW
+
+The project's own checks on the final database: ``scripts/scan_shift`` passed
+(every chain shifts, 183 s) and ``scripts/check_targets.tcl`` passed (SLVT
+6.2% of 89,943 standard cells, 48.8% of the core covered).
+``scripts/clock_report.tcl`` missed four targets: the clock leads of
+``g_bank[0]`` (17.0 ps), ``g_bank[2]`` (27.1), ``g_bank[6]`` (32.8) and
+``g_bank[4]`` (37.8) against 40 to 60 ps at SS. The other 13 macros lead by
+45.4 to 58.9 ps, the port registers lie within 25.9 ps of the mean at SS and
+17.7 ps at FF, gates lead their registers by 16.3 to 42.5 ps, and clock-pin
+slew is at most 44.7 ps at TT. ``--only rtl --seed 2`` on the final database
+passed all 7 items (388 s).
 
 What was not run
 ----------------
 
-The fix rounds beyond the start of the first, the final stage and the whole
-sign-off were not run on this RTL, so none of its figures is signed off. The clock report, the drop
-analysis, the scan shift simulation and the reduced outline were not run.
+The reduced outline was not built from this run's final database, and the
+hand-off views were not written. The ``lock`` check had no lock to compare in
+the checkouts that ran sign-off. Why four banks lost their clock lead after the
+second fix round has not been read.

@@ -336,14 +336,14 @@ derate, so every slack is an estimate.
      - 52.8% effective
      - 32-replay-ready-restructured.rst
    * - 35, cell wait, derated macro checks, the ready's own port tree, from synthesis
-     - detailed routing; the first fix round started
-     - -1.3 ps (placement repair); -13.4 ps after the tree's hold repair; -66.9 ps after the global-route repair; -69.2 ps routed and extracted
-     - -4.4 ps; -0.16 ns; -27.2 ns; -18.26 ns
-     - +8.8 ps after the tree's hold repair, +4.2 ps after the global-route repair, -22.1 ps routed and extracted (157 endpoints)
+     - final database, whole sign-off after the last setup stage
+     - -1.3 ps (placement repair); -66.9 ps after the global-route repair; -69.2 ps routed and extracted; -3.7 ps after the three fix rounds (-3.1 ps at the first sign-off); +4.0 ps after the last setup stage at sign-off
+     - -4.4 ps; -27.2 ns; -18.26 ns; -9.1 ps; met at sign-off
+     - -22.1 ps routed and extracted before the fix rounds; +4.5 ps (FF) at sign-off
      - 0
-     - 0 after detailed routing, no antenna violation
-     - 39,368.7 um2 with macros at synthesis
+     - 0 after each detailed routing, no antenna violation; sign-off's drc and lvs pass
+     - 39,368.7 um2 with macros at synthesis; 48.8% of the core covered at the end
      - 35-cell-wait-and-ready-tree.rst
 
-``placed.png`` is the layout of run 35 after global routing and ``routed.png`` that of run 29, both drawn by
+``placed.png`` is the layout of run 35 after global routing and ``routed.png`` that of run 35 after the last setup stage, before fill, both drawn by
 ``scripts/layout_picture.py``.

@@ -2,16 +2,16 @@ name,figure,value
 fmp,bench_install_to_replay_cycles,8
 fmp,bench_park_beats_per_cycle,1
 fmp,bench_replay_beats_per_cycle,1
-fmp,cell_area_um2,13093
+fmp,cell_area_um2,13012.8
 fmp,core_area_um2,87194.5
 fmp,die_area_um2,88485.9
 fmp,excepted_endpoints,2154
 fmp,exceptions,17
-fmp,hold_slack_ns,0.002937
+fmp,hold_slack_ns,0.004455
 fmp,max_delays_ns,12.727
 fmp,period_ns,0.909
-fmp,power_mw,162.56
-fmp,setup_slack_ns,-0.02517
-fmp,synth_cells,77895
-fmp,timed_endpoints,67214
-fmp,wire_length_um,1.14884e+06
+fmp,power_mw,162.373
+fmp,setup_slack_ns,0.003997
+fmp,synth_cells,77959
+fmp,timed_endpoints,67292
+fmp,wire_length_um,1.1343e+06
