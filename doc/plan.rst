@@ -1079,9 +1079,9 @@ left alone: the repair stopped on its first gate, whose guides reach only one
 of its two pins (RSZ-0074), and its paths meet setup. On run 35 the third
 round left four port paths 1.4 to 3.7 ps short (``upcall_tready`` into two
 upcall output registers, and two replay outputs). A session of its own extracts
-the result. A third swaps the launching register of each path that still
+the result. A third session swaps the launching register of each path that still
 misses for its SLVT twin, which keeps every wire, and keeps a swap only if the
-register's own paths still meet setup and hold and the endpoint gains. Another
+register's own paths still meet setup and hold and the endpoint gains. A fourth
 session reads the timing with the parasitics ahead of the constraints.
 
 Floorplan

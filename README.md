@@ -42,7 +42,7 @@ routing. Figures of run 35 are in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func` | 0 | +4.0 ps | run 35, sign-off's `slack` |
+| Setup at SS, `func`, outputs included | 0 | +4.0 ps | run 35, sign-off's `slack` |
 | Setup at TT and FF, `func` | 0 | +70.3 ps and +102.0 ps | run 35, sign-off's `slack` |
 | Setup in `shift` at SS, TT and FF | 0 | +260.0, +438.1 and +524.0 ps | run 35, sign-off's `slack` |
 | Hold, `func` and `shift` | 0 | +7.9 ps at SS, +5.1 ps at TT, +4.5 ps at FF; outputs met | run 35, sign-off's `slack` |
