@@ -17,12 +17,13 @@ edges).
 ## Status
 
 The design is **not signed off**. What is open is listed in `signoff/pending`. Run 35 built the
-current RTL (commit a48c7c8) from synthesis to GDS with the flow of commit 82af3c7, and the whole
-sign-off ran on its final database (`signoff run signoff/fmp.toml --record -j 10`, 2 h 2 min):
+current RTL (commit a48c7c8) from synthesis to GDS with the flow of commit 82af3c7. The whole
+sign-off on its final database, run again in a checkout of commit 983b62a with the locked limits in
+place (`signoff run signoff/fmp.toml --record -j 5`, 2 h 8 min), gives:
 
-    SIGNOFF FAIL fmp (not signed off): 25 passed; failed: slack; open: rtl
+    SIGNOFF OPEN fmp (not signed off): 27 passed; open: rtl
 
-`slack` failed only on its two pending rows, under which nothing failed any more: every setup and hold item passed at every corner in both modes (setup +4.0 ps at SS, hold +4.5 ps at FF), and the rows are removed. The run was not repeated without them. `rtl` stays open as a fault of the command: its default draw fails, and `--only rtl --seed 2` passed all 7 items on the same database. `equiv` and `gatesim` pass, and so do clocks, electrical, DRC, LVS, the drop and the goals. Of the project's own checks on that database, the scan shift simulation and the target check pass, and the clock report misses the plan's 40 to 60 ps clock lead at four of the eight cell buffer banks (17.0 to 37.8 ps). The reduced outline has not been built from this netlist.
+Every setup and hold item passed at every corner in both modes (setup +4.0 ps at SS, hold +4.5 ps at FF), and so did `lock`, clocks, electrical, DRC, LVS, the drop, the goals, `equiv` and `gatesim`. `rtl` stays open as a fault of the command: its default draw fails again (306 registers of the RTL and 287 of the netlist without a partner), and `--only rtl --seed 2` passed all 7 items on the same database. Of the project's own checks on that database, the scan shift simulation and the target check pass, and the clock report misses the plan's 40 to 60 ps clock lead at four of the eight cell buffer banks (17.0 to 37.8 ps), whose clock runs 80 to 160 um from its tap without a repeater (run 35's record, "Clock lead of four banks").
 
 The RTL has two changes since run 29, the whole sign-off before. The miss receiver waits for a cell,
 with `miss_tready` low, when the allocator's offer is empty while cells are free, and drops a packet for
@@ -34,7 +35,7 @@ registers that take `replay_tready` a port tree of their own, repeats each port 
 ends with a last setup stage on the Vt round's result (`flow/eco_paths.tcl`): a repair with an 8 ps
 margin, a full reroute, and SLVT twins for the registers that launch the paths still missing. Before
 that stage, sign-off on the same run's database read -3.1 ps of setup at two registers that take
-`upcall_tready` and at three replay outputs (`runs/35-cell-wait-and-ready-tree.rst`).
+`upcall_tready` and at three replay outputs (run 35's record, "Cell wait, derated macro checks and a clock tree for the replay ready").
 
 The reduced outline has not been built from this netlist. It was built once from run 21's final
 database and checked in part (run 26), and its later layouts (runs 31 and 34) stopped before
@@ -50,7 +51,7 @@ routing. Figures of run 35 are in `runs/signoff.csv`.
 | Router violations | 0 | 0 after each detailed routing and in the final database; sign-off's `routing` passes | run 35 |
 | Port registers against the mean clock arrival (sign-off's `clocks`) | within 45.5 ps | 25.9 ps at SS, every port register within | run 35 |
 | Power, sustained workload | | 162.4 mW at TT | run 35, sign-off's `power` |
-| Whole sign-off run | SIGNOFF PASS | FAIL on two stale pending rows, now removed; `rtl` open, as above | run 35 |
+| Whole sign-off run | SIGNOFF PASS | OPEN, 27 passed, `rtl` open as above | run 35, third sign-off |
 | Static IR drop | 3% per rail | 1.37% (9.6 mV) | run 35, sign-off's `ir` |
 | Final netlist against the RTL (`rtl`), equivalence (`equiv`) | every register paired and equal | `equiv` and `gatesim` pass; `rtl` failed with its default draw (306 registers of the RTL and 287 of the netlist without a partner) and passed all 7 items with `--seed 2` on the same database | run 35 |
 | DRC and LVS | no error beyond a stock block's | both pass | run 35 |
