@@ -94,12 +94,28 @@ foreach inst [$block getInsts] {
 # Repair the few paths left with a margin, since the new nets have no parasitics in this session
 # and are timed as short wires. Buffers stay, because removing one joins two routed nets. The
 # repair stopped on miss_tvalid's first gate, whose guides reach one of its two pins (RSZ-0074),
-# and that cone's paths meet setup, so the cone is left alone as in hold repair.
+# and that cone's paths meet setup, so the cone is left alone as in hold repair. In the reduced
+# outline it stopped the same way on a register's output net in the replay engine, so each net
+# that the repair stops on is left alone too, and the repair runs again.
 global_route -start_incremental
-set miss_cone [get_nets [input_nets miss_tvalid 1]]
-set_dont_touch $miss_cone
-repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-unset_dont_touch $miss_cone
+set kept [get_nets [input_nets miss_tvalid 1]]
+set_dont_touch $kept
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $log -> name]} {
+    error $message
+  }
+  puts "eco_paths: repair stopped on $name (RSZ-0074), which is left alone in the next attempt"
+  set net [get_nets $name]
+  set_dont_touch $net
+  set kept [concat $kept $net]
+}
+unset_dont_touch $kept
 repair_hold -hold_margin 5 -allow_setup_violations
 
 # Legalize the new and the resized cells around the locked ones
