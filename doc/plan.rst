@@ -1076,7 +1076,9 @@ parasitics in its session and are timed as short wires. It swaps Vt, sizes and
 buffers, but removes no buffer, then repairs hold with a margin of 5 ps and
 routes the design again as the fix stage does. The cone of ``miss_tvalid`` is
 left alone: the repair stopped on its first gate, whose guides reach only one
-of its two pins (RSZ-0074), and its paths meet setup. On run 35 the third
+of its two pins (RSZ-0074), and its paths meet setup. Any other net that stops
+the repair in the same way is left alone as well, and the repair runs again,
+at most five times. On run 35 the third
 round left four port paths 1.4 to 3.7 ps short (``upcall_tready`` into two
 upcall output registers, and two replay outputs). A session of its own extracts
 the result. A third session swaps the launching register of each path that still

@@ -344,6 +344,15 @@ derate, so every slack is an estimate.
      - 0 after each detailed routing, no antenna violation; sign-off's drc and lvs pass
      - 39,368.7 um2 with macros at synthesis; 48.8% of the core covered at the end
      - 35-cell-wait-and-ready-tree.rst
+   * - 36, reduced outline from run 35's final database
+     - GDS; the project's own checks, no sign-off
+     - -36.5 ps (tree repair); -70.9 ps at global route; -197.3 ps routed and extracted; -27.4 ps after the three fix rounds; +2.1 ps after the last setup stage (the flow's read)
+     - -0.36 ns at global route; -5.82 ns routed; -61 ps after the fix rounds; met at the end
+     - -55.8 ps routed and extracted; +0.8 ps after the fix rounds; +5.1 ps at the end (FF)
+     - 0
+     - 0 after each detailed routing, no antenna violation
+     - 54.8% planned, 55.7% of the core covered at the end
+     - 36-reduced-outline-from-run-35.rst
 
-``placed.png`` is the layout of run 35 after global routing and ``routed.png`` that of run 35 after the last setup stage, before fill, both drawn by
+``placed.png`` is the layout of run 35 after global routing, ``routed.png`` that of run 35 after the last setup stage and ``reduced.png`` that of run 36 after the last setup stage, before fill, all drawn by
 ``scripts/layout_picture.py``.

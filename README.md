@@ -37,9 +37,13 @@ margin, a full reroute, and SLVT twins for the registers that launch the paths s
 that stage, sign-off on the same run's database read -3.1 ps of setup at two registers that take
 `upcall_tready` and at three replay outputs (run 35's record, "Cell wait, derated macro checks and a clock tree for the replay ready").
 
-The reduced outline has not been built from this netlist. It was built once from run 21's final
-database and checked in part (run 26), and its later layouts (runs 31 and 34) stopped before
-routing. Figures of run 35 are in `runs/signoff.csv`.
+Run 36 built the reduced outline from run 35's final database to GDS with the flow of commit
+12e01ed. The flow's last read gives setup +2.1 ps at SS and hold +5.1 ps at FF, with no router or
+antenna violation. The pin comparison with the base, the scan shift simulation and the target check
+pass. The clock report finds every macro's lead within 40 to 60 ps but port registers up to 54.8 ps
+from the mean at SS, over sign-off's limit of 45.5 ps, after the fix rounds delayed the clocks of 13
+registers that missed setup from a port. The reduced outline's sign-off has not been run. Figures of
+run 35 are in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -61,7 +65,7 @@ routing. Figures of run 35 are in `runs/signoff.csv`.
 | Clock-gate lead over its registers | | 16.3 to 42.5 ps over 918 gates at SS, routed and extracted | run 35, `scripts/clock_report.tcl` |
 | Clock-pin slew at TT | at most 60 ps | 44.7 ps at `u_miss_rx.u_skid_gate.u_icg_clone_42`, gates included | run 35, `scripts/clock_report.tcl` and sign-off's `clocks` |
 | Scan shift through every chain | every chain shifts | passes on the final netlist (183 s) | run 35, `scripts/scan_shift` |
-| Reduced outline | signed off, pins unchanged | not built from the current netlist; from run 21's final database it routed clean, the pin comparison passed and rejects its planted faults, setup -105.4 ps at SS, hold -14.3 ps at FF, port registers 121.6 ps from the mean, 6 pins over the slew limit (sign-off's timing checks only); 55.7% of the core covered | run 26 |
+| Reduced outline | signed off, pins unchanged | not signed off, sign-off not run; routed clean, setup +2.1 ps at SS and hold +5.1 ps at FF in the flow's read; pin comparison passes and rejects its planted faults; port registers 54.8 ps from the mean at SS (clock report); 55.7% of the core covered | run 36 |
 | Cells at synthesis, `CAM_DEPTH` 8 (chosen) | about 50,000 | 67,709 (13,244 flip-flops, 36 clock gates) at the freeze; 39,368.7 um2 with macros for the current RTL | runs 10, 19 and 35 |
 | Beats parked per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | sign-off's `bench` and `goals`, run 35 |
 | Beats replayed per cycle | 1.0 | 1.000 at each of seeds 1 to 5 | sign-off's `bench` and `goals`, run 35 |
