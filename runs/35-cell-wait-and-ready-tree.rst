@@ -444,5 +444,8 @@ after a change of its chain would remove the cause.
 What was not run
 ----------------
 
-The hand-off views were not written from this run's final database. The
-first two sign-offs had no lock to compare, and the third compared it.
+``make handoff`` wrote the hand-off views from this run's final database in
+7 minutes (GDS, abstract LEF, netlist, pin plan, the SPEF and Liberty of the
+slow, typical and fast corners, and the constraints of both modes). They were
+not read back into a top-level run. The first two sign-offs had no lock to
+compare, and the third compared it.
