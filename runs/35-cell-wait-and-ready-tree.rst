@@ -433,7 +433,7 @@ that wire:
 
 The fix rounds count 18 ps a stage. The BUFx2 that the second round added to
 ``g_bank[0]``'s chain took the far end's 150 ps slew and cost 39 ps, and the
-route after the round moved the lead by 46 ps in all. ``g_bank[2]`` lost 14 ps
+bank's clock came 46 ps later in all after the round's route. ``g_bank[2]`` lost 14 ps
 in the same reroute with its chain unchanged. ``g_bank[4]`` and ``g_bank[6]``
 were about 18 ps short after each round with one stage, the least a chain may
 keep, since its first stage stands at the tap. Neither ``eco.tcl`` nor the

@@ -43,7 +43,8 @@ antenna violation. The pin comparison with the base, the scan shift simulation a
 pass. The clock report finds every macro's lead within 40 to 60 ps but port registers up to 54.8 ps
 from the mean at SS, over sign-off's limit of 45.5 ps, after the fix rounds delayed the clocks of 13
 registers that missed setup from a port. The reduced outline's sign-off has not been run. Figures of
-run 35 are in `runs/signoff.csv`.
+run 35 are in `runs/signoff.csv`, and `make handoff` wrote the base's hand-off views from run 35's
+final database.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
